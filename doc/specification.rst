@@ -67,43 +67,50 @@ A lookup is accepted when ``ig_valid`` is high, and its result leaves exactly 7 
    * - I7
      - output register at the south pins
 
-I5 compares the key against the three entries of each bucket, each masked when a pending update has replaced or removed that slot, and against the pending installs that have taken effect.
-The slot masks are found by an index compare in I3, so I5 holds only the key compares and the select.
-An update whose decision falls after the lookup's I3 is caught by a second index compare in I4, against the decision made in that cycle.
+I5 compares the key against the three entries of each bucket and against the install of the operation in effect, if any.
+An entry of the RAM data is masked when the operation in effect has replaced or removed that slot.
+Only one operation is in effect at a time, so the mask needs one bucket compare, which is done in I4, and I5 holds only the key compares and the select.
+The target bucket of an operation is fixed three cycles before its decision, so the I4 compare covers every lookup that read the old word.
 This keeps the rule of the interface document: a lookup sees every update whose decision came before its I5.
 
-The cycle after a lookup's I3 with ``ig_valid`` low at I1 two cycles before is an idle slot.
-The update engine uses the idle slot's macro access, and its key travels through I3 to I5 in that slot, so the engine shares the lookup's compare.
+A cycle whose I1 valid was low gives an idle slot at I3.
+The update engine and the sweep's report reads use the idle slot's macro access, taking turns when both wait.
+The engine's key travels through I3 to I5 in that slot, so the engine shares the lookup's compare.
 
 Update engine
 ~~~~~~~~~~~~~
 
 Every ingress-kind operation goes into the ingress pending buffer of ``PENDING_DEPTH`` entries in arrival order.
-The engine carries out one operation at a time, from the oldest not yet carried out.
+The engine carries out one operation at a time, and the next one starts only when the previous one has retired.
+For an operation whose compare is in I5 at cycle e the steps are these.
 
-#. In an idle slot it reads both candidate buckets of the key.
-#. In that slot's I5 it finds the key, the free slots and the fuller bucket.
-#. Where the operation needs the age (``QUERY``, conditional delete, ``SET_OLD``), it reads the age word in the next cycle in which the sweep does not read.
-#. It decides: the new word, the age write, and the answer.
-   From this cycle, its decision, lookups see the change through the pending buffer.
-#. In a later idle slot it writes the whole merged word to the bank that changes, and in a cycle without a hit's age write it writes the age through the mask.
-#. Two cycles after the word write the entry retires: the answer is queued for the upstream channel and ``crd_ig`` pulses.
+#. In an idle slot it reads both candidate buckets of the key, and in that slot's I5 (cycle e) it finds the key, the free slots and the emptier bucket.
+#. It reads the age word of the slot in cycle e+1, and the read data is registered in e+2.
+   The engine has priority over the sweep on the age read port.
+#. It decides in cycle e+3: the new word, the age write, and the answer.
+   Lookups whose I5 is in the decision cycle or later see the change, and earlier ones see the old state.
+#. It writes the age through the mask in a cycle without a hit's age write, and then the whole merged word in a later idle slot, to the bank that changes.
+#. Two cycles after the word write the operation retires: the answer is queued for the upstream channel and ``crd_ig`` pulses.
+   An operation that writes no word retires after its decision, or after its age write for ``SET_OLD``.
 
 Because one operation at a time is carried out, a read always follows the previous write, and no merge of several updates into one word is needed.
 The 256x128 macros have no write mask, so every update writes the whole word.
 At 15 lookups in 16 cycles one operation takes about 32 cycles, so a slice carries out about 31 million updates a second, which is far above the rate at which new E-CIDs appear.
 
-A conditional delete is decided in the cycle in which the age word's read data is registered.
-At that cycle it deletes only if the age reads expiring and no lookup of the same slot hit in I5 between the age read and the decision, and no hit's age write to that slot is still waiting.
-A hit in that window, or an age other than expiring, gives ``KEPT``.
+A conditional delete or ``SET_OLD`` counts the hits on its slot whose compares fall in cycles e+1 and e+2, because earlier hits are already in the age word that it reads.
+A conditional delete deletes only if the age reads expiring and no such hit came, and otherwise answers ``KEPT``.
+The age in an answer is the copy's age as read, given as fresh when a lookup hit the copy after the read, and 0 when the key is absent.
+The VP in an answer is the held VP, the install's own VP for ``DONE`` and ``FAILED`` of an install, and 0 for ``ABSENT``.
+``READ_INGRESS`` of slot 3 returns 0.
 
 Pending entries
 ~~~~~~~~~~~~~~~
 
-An entry holds the operation, key, VP, tag, bank, index and slot, its state (waiting, read, decided, written) and the cycle count since its write.
-From its decision until it retires, an install that placed its key makes the lookup hit through the pending compare, and it masks the slot's RAM entry.
+An entry holds the operation, key, VP and tag in arrival order.
+The operation in effect also holds its bank, index and slot and its state.
+From its decision until it retires, an install that placed its key makes the lookup hit through the compare against the operation in effect, and it masks the slot's RAM entry.
 A delete that removed its key masks the slot in the same way.
-Entries that change no word (``QUERY``, reads, ``SET_OLD``, a present or failed install) never mask or hit.
+Operations that change no word (``QUERY``, reads, ``SET_OLD``, a present or failed install) never mask or hit.
 
 Learn queue
 ~~~~~~~~~~~
@@ -120,6 +127,8 @@ The age macro has one read and one write port, with a write mask.
 Writers in order of priority are the hits (one slot, fresh, in the cycle after I6), the update engine (install fresh, delete free, set old) and the sweep.
 Readers in order of priority are the update engine and the sweep.
 
+The sweep interval is 0 after reset, so the sweep is stopped until ``SET_SWEEP`` starts it.
+After each read it waits the interval before the next.
 The sweep reads one word, forms the stepped word, and keeps a mask of slots written since its read by any writer.
 It writes back only the changed slots outside that mask, in a cycle without a hit write.
 Each slot that is expiring after the step is then reported.
@@ -153,7 +162,9 @@ The lane select sits in each macro's pin channel, so four 32-bit buses meet at t
 
 Every egress-kind operation goes into the egress pending buffer of ``PENDING_DEPTH`` entries, and the egress engine carries them out one at a time in idle slots of the egress pipe.
 For a write it reads the word into its pin channel's 128-bit update register, replaces the lane there, and writes the word back in a later idle slot.
-A pending write is seen by bindings from its arrival: E2 compares the VP against every pending write, and E4 takes the newest match in place of the RAM entry.
+A pending write is seen by bindings from its arrival: E2 compares the VP against every pending write, the newest match is registered at E2 and travels with the binding, and E4 takes it in place of the RAM entry.
+Each pin channel serves one pair of macros, macros 0 and 1 in the west channel and 2 and 3 in the east one.
+A ``READ_EGRESS`` reads the table after every older write has been written, so it needs no bypass.
 The entry retires two cycles after the word write, and ``crd_eg`` pulses.
 
 Upstream channel and credits
@@ -161,7 +172,8 @@ Upstream channel and credits
 
 One output register drives ``up_*``.
 When it is free or its message is taken, it loads, in order of priority, a queued answer or read data, a learn request (with a learn credit), or an expiring report.
-Answers and read data wait in a queue of ``2*PENDING_DEPTH`` entries, so retiring never waits.
+Answers and read data wait in a queue of ``2*PENDING_DEPTH`` entries.
+An ingress operation waits to retire while the queue could not also take the egress reads on their way, which happens only if the top holds ``up_ready`` low for a long time.
 ``crd_ig`` and ``crd_eg`` each pulse at most once a cycle, since at most one entry of each kind retires in a cycle.
 
 Table clear
@@ -169,6 +181,7 @@ Table clear
 
 For 256 cycles after reset the slice writes zero to word n of each 256-word macro in cycle n, and to word n of the age macro for n below 64.
 During the clear a lookup or binding is accepted and answers a miss, and no miss is learned.
+A request belongs to the clear when its input register took it during the 256 cycles.
 Then the slice pulses ``crd_ig`` and ``crd_eg`` in each of ``PENDING_DEPTH`` consecutive cycles.
 
 Top
