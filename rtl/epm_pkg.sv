@@ -2,7 +2,7 @@
 package epm_pkg;
 
   // sizes
-  localparam int PENDING_DEPTH = 4;
+  localparam int PENDING_DEPTH = 8;
   localparam int SLICES = 8;
   localparam int LEARN_CREDITS = 2;
   localparam int INFLIGHT_ENTRIES = 8;
