@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q -l
-RTL_FILES := rtl/epm_pkg.sv $(filter-out rtl/epm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := rtl/epm_pkg.sv rtl/epm_top_pkg.sv $(filter-out rtl/epm_pkg.sv rtl/epm_top_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES
 
 SLICE := build/epm_slice

@@ -602,7 +602,7 @@ Learning
 ~~~~~~~~
 
 The top keeps a learn buffer of ``LEARN_CREDITS`` requests for each slice, and takes requests from the eight buffers in round-robin order.
-A taken request returns a ``crd_lrn`` pulse to its slice.
+A taken request returns a ``crd_lrn`` pulse to its slice, and so does a request removed by an answer.
 The request is dropped and counted when learning is disabled (``CONTROL.learn_enable`` low), when its key is in the in-flight table, or, with an ``WRONG_LAG`` event, when its slice is not in the LAG mask of the key's LAG.
 Otherwise, once the in-flight table has a free entry, the key enters it and these steps follow.
 
@@ -628,12 +628,13 @@ The sweep reports the copy again on its next pass.
 Otherwise the key enters the in-flight table.
 
 #. ``QUERY`` to every slice of the LAG mask.
-#. If every ``FOUND`` answer gives the age expiring: ``DELETE_IF_EXPIRING`` to those slices.
+#. With no ``FOUND`` answer the exchange ends.
+   If every ``FOUND`` answer gives the age expiring: ``DELETE_IF_EXPIRING`` to those slices.
    Otherwise ``SET_OLD`` to the slices whose copy is expiring, and the exchange ends.
-#. If every answer is ``DONE`` or ``ABSENT``, an ``AGED_OUT`` event is queued with the key and VP.
+#. If every answer is ``DONE`` or ``ABSENT``, an ``AGED_OUT`` event is queued with the key and the VP of the lowest slice that answered ``FOUND``.
    The VP is not returned to the free list; software does that after it has invalidated the egress entry.
 #. If some slice answered ``KEPT``, ``INSTALL`` of the key and VP goes to each slice that answered ``DONE``.
-   A ``FAILED`` answer here queues ``INSTALL_FAILED`` with ``bound`` set.
+   A ``FAILED`` answer here queues ``INSTALL_FAILED`` with ``bound`` set, and nothing is deleted.
 
 Broadcast
 ~~~~~~~~~
@@ -649,7 +650,10 @@ Addresses are byte addresses on ``ahb_haddr``.
 Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are accepted.
 Any other size, an unaligned or unmapped address, a write to a read-only register and, except for ``ID`` and ``STATUS``, any access while the core side is in reset, get a two-cycle ERROR response and have no effect.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored, and IDLE and BUSY transfers get a zero-wait OKAY.
+``ID``, and ``STATUS`` while the core side is in reset, are answered on the fabric side with no wait states.
 Every other access inserts wait states while it crosses to the core side.
+A read of a write-only register returns 0 with OKAY.
+A request that is still waiting when a core reset ends is answered with ERROR and never carried out.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -669,7 +673,7 @@ Every other access inserts wait states while it crosses to the core side.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``ready`` (every slice has granted its credits), bit 1 ``command_busy``, bit 2 event queue not empty, bit 3 free list empty, bit 4 free list full, bit 5 ``core_in_reset``
+     - bit 0 ``ready`` (every slice has granted all its credits), bit 1 ``command_busy``, bit 2 event queue not empty, bit 3 free list empty, bit 4 free list full, bit 5 ``core_in_reset``
    * - 0x00C
      - ``FREE_PUSH``
      - WO

@@ -77,10 +77,9 @@ package epm_pkg;
   localparam logic [2:0] EV_AGED_OUT = 3'd2;
   localparam logic [2:0] EV_INSTALL_FAILED = 3'd3;
   localparam logic [2:0] EV_WRONG_LAG = 3'd4;
-  localparam logic [2:0] EV_COMMAND_DONE = 3'd5;
 
   function automatic logic is_egress_op(input logic [OP_W-1:0] op);
-    return op[3:2] == 2'b11;
+    return op inside {4'hC, 4'hD, 4'hE, 4'hF};
   endfunction
 
   // bank 0 index: byte fold of the key
