@@ -109,3 +109,28 @@ Bench runs are named by their ``+test=`` argument.
      - The delete is decided once, and counts hits whose age write is still in the pipeline.
        Lookups before the decision hit, and later ones miss if it deletes.
      - pipeline model; ``test=aging``
+   * - R17
+     - Found by the message model: ``INSTALL_FAILED`` queued together with the deletes lets software return the VP, and learning gives it to another key while a slice still holds the first key with it.
+     - high
+     - The event is queued only when every delete has been answered.
+     - message model; ``test=errors``
+   * - R18
+     - Found by the message model: an expiring report that leaves after the conditional delete's answer starts a second exchange and a second ``AGED_OUT`` for a VP already given to software.
+     - medium
+     - Aging takes the VP from the query's ``FOUND`` answers, and an exchange with no ``FOUND`` answer ends without an event.
+     - message model; ``test=aging``
+   * - R19
+     - Found by the pipeline model: a slot mask taken after the word write outlasts the two-cycle hold and hides the new entry, and a decision in a lookup's I3 cycle is seen by neither compare.
+     - high
+     - One operation is in effect at a time and its bucket is compared in I4, which covers both.
+     - pipeline model; ``test=line_rate``
+   * - R20
+     - Found by the pipeline model: a hit whose fresh age is written in the cycle of the conditional delete's age read is lost, because the read returns the old word, so a copy just hit is deleted.
+     - medium
+     - A hit counts against the delete when its age write has not landed before the age read.
+     - pipeline model; ``test=aging``
+   * - R21
+     - Found by the message model: a learn request removed from the top's learn buffer by an answer returned no learn credit, so the slice lost the credit for good.
+     - high
+     - A removed request returns its credit as a taken one does.
+     - message model (credit conservation); ``test=credits``

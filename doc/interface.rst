@@ -613,7 +613,7 @@ Otherwise, once the in-flight table has a free entry, the key enters it and thes
 #. ``EGRESS_WRITE`` of ``{1, lag, grp, ecid, 00}`` at that VP to all eight slices.
 #. ``INSTALL`` of the key and VP to every slice of the LAG mask.
 #. When all have answered: if none answered ``FAILED``, a ``LEARNED`` event is queued (with ``bound`` set when the VP came from a ``FOUND`` answer).
-   Otherwise ``DELETE`` goes to each slice that answered ``DONE``, and an ``INSTALL_FAILED`` event is queued with the VP, with ``bound`` set when another slice still holds it.
+   Otherwise ``DELETE`` goes to each slice that answered ``DONE``, and once every delete has been answered an ``INSTALL_FAILED`` event is queued with the VP, with ``bound`` set when another slice still holds it (it answered ``PRESENT``).
    The top never returns such a VP to the free list; software does, after it has flushed the switch's references.
 #. The key leaves the in-flight table when all answers of its last step are in.
 

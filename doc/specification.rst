@@ -223,6 +223,39 @@ Each entry holds the key, its LAG mask at entry, the VP, the step, the slices st
 The steps and their order are given in the interface document.
 An entry waits for the broadcast of each step's operation and then for every addressed slice's answer, matched by tag (the entry's index).
 
+Protocol models
+---------------
+
+Two Murphi models check the learning protocol before and beside the RTL, and ``make model`` runs them with rumur, outside CI.
+
+The message model has two slices in one LAG, three keys, two VPs, ``PENDING_DEPTH`` 2, ``LEARN_CREDITS`` 1 and two in-flight entries, so a request waits for a credit.
+Every key hashes to a one-slot bucket in each bank, so a third key finds both buckets full and its install answers ``FAILED``.
+The LAG mask starts with slice 0, and software may add slice 1 at any time, so a key can be held in only part of its LAG.
+Lookups hit or miss in either slice, and the sweep ages and reports either slice's copies, so aging with hits on one slice only is covered.
+The model covers learn requests and learn credits, the top's learn buffers, every table operation with its answers, egress writes, expiring reports and their drop, both kinds of credit, the in-flight table, the free list, and software returning VPs.
+A message that a state does not expect is an error.
+It checks that no key is held in two slots of a slice, that every valid entry has a nonzero age, that every key has one VP and every VP one key across both slices, that a VP is free, held by software, in flight or held in a table, that each key has at most one in-flight entry, that credits are conserved for each slice and kind, and that every exchange can drain.
+
+It leaves out the slice's own timing (a slice decides and retires an operation in one step), the egress write's travel (it takes effect everywhere as it leaves the top), the separate upstream buffers (one queue of two messages for each slice), a full event queue, software commands, register reads, ``learn_enable`` and reset.
+Even so, its state space is too large for five minutes.
+The run is cut at 300 s, after about 13 million states, so every state up to the depth reached is checked, but the drain property is not concluded.
+
+The pipeline model follows one slice cycle by cycle from I3 to I6, with two keys, one two-slot bucket in each bank, the age RAM with its writers in priority order, the update engine in idle slots with the two-cycle hold after the write, and the sweep with its written-since-read mask.
+Only one operation is pending at a time, and the sweep's expiring reports are left out.
+It checks that a lookup's result equals the table after every decision made before its I5, that a key that has hit keeps hitting until a delete takes effect, that no key is held in two slots, that every valid entry has a nonzero age, and that a conditional delete never removes a copy hit since the sweep made it expiring.
+It is searched to the end (about 1.25 million states in 15 s).
+
+The models settled these rules, each of which failed in a run before it was stated:
+
+* ``INSTALL_FAILED`` is queued only when every ``DELETE`` that followed the failure has been answered.
+  Queued earlier, software could return the VP and learning could give it to another key while a slice still held the first key with it.
+* Aging takes the VP from the ``FOUND`` answers, and an exchange with no ``FOUND`` answer ends without an event.
+  An expiring report that leaves after the delete's answer would otherwise start a second exchange and a second ``AGED_OUT`` for the same VP.
+* A slot mask taken for a lookup never outlasts the entry's hold after the write, and a decision made in a lookup's I3 cycle is applied to that lookup.
+  In the RTL both follow from having one operation in effect, whose bucket is compared in I4.
+* A hit counts against a conditional delete when its age write has not landed before the age read.
+* A learn request removed from the top's learn buffer by an answer returns its learn credit.
+
 Reset and test
 --------------
 
