@@ -12,7 +12,7 @@ export RTL_FILES
 SLICE := build/epm_slice
 LIBRARY := flow/lib/platform.tcl flow/lib/timing.tcl
 
-.PHONY: all test synth floorplan place picture early early-slice check-floorplan check-floorplan-fails bench model FORCE
+.PHONY: all test synth floorplan place picture route route-picture early early-slice check-floorplan check-floorplan-fails bench model FORCE
 
 all: place
 
@@ -56,6 +56,37 @@ picture: $(SLICE)/5_detail_place.png
 $(SLICE)/5_detail_place.png: $(SLICE)/5_detail_place.odb flow/epm_slice/picture.py
 	klayout -zz -rd stage_name=5_detail_place -r flow/epm_slice/picture.py
 
+# slice: clock tree and repair at both corners
+route: $(SLICE)/9_final.gds route-picture
+$(SLICE)/6_clock_tree.inputs: $(SLICE)/5_detail_place.odb $(LIBRARY) flow/epm_slice/clock_tree.tcl constraints/epm_slice.sdc
+$(SLICE)/6_clock_tree.odb: $(SLICE)/6_clock_tree.inputs
+	$(OPENROAD) flow/epm_slice/clock_tree.tcl > $(SLICE)/6_clock_tree.log
+	@grep -E '^((SS|FF) (max|min)|cells|ungated)' $(SLICE)/6_clock_tree.log
+
+# slice: routing
+$(SLICE)/7_global_route.inputs: $(SLICE)/6_clock_tree.odb $(LIBRARY) flow/epm_slice/global_route.tcl constraints/epm_slice.sdc
+$(SLICE)/7_global_route.odb: $(SLICE)/7_global_route.inputs
+	$(OPENROAD) flow/epm_slice/global_route.tcl > $(SLICE)/7_global_route.log
+	@grep -E '^((SS|FF) (max|min)|cells|Total )' $(SLICE)/7_global_route.log
+
+$(SLICE)/8_detail_route.inputs: $(SLICE)/7_global_route.odb flow/epm_slice/detail_route.tcl
+$(SLICE)/8_detail_route.odb: $(SLICE)/8_detail_route.inputs
+	$(OPENROAD) flow/epm_slice/detail_route.tcl > $(SLICE)/8_detail_route.log
+	@grep -E 'violations|^Total wire length' $(SLICE)/8_detail_route.log | tail -3
+
+# slice: fill, final database, netlist and GDS
+$(SLICE)/9_final.inputs: $(SLICE)/8_detail_route.odb $(LIBRARY) flow/epm_slice/final.tcl constraints/epm_slice.sdc
+$(SLICE)/9_final.odb: $(SLICE)/9_final.inputs
+	$(OPENROAD) flow/epm_slice/final.tcl > $(SLICE)/9_final.log
+	@grep -E '^((SS|FF) (max|min)|utilization|width)' $(SLICE)/9_final.log
+
+$(SLICE)/9_final.gds: $(SLICE)/9_final.odb flow/epm_slice/stream.py
+	klayout -zz -r flow/epm_slice/stream.py > $(SLICE)/9_stream.log
+
+route-picture: $(SLICE)/9_final.png
+$(SLICE)/9_final.png: $(SLICE)/9_final.odb flow/epm_slice/picture.py
+	klayout -zz -rd stage_name=9_final -r flow/epm_slice/picture.py
+
 # checks of the placed slice
 check-floorplan: $(SLICE)/5_detail_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl | tee $(SLICE)/check_floorplan.log
@@ -83,6 +114,31 @@ test: place check-floorplan check-floorplan-fails early
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# project checks: four-state reset and scan flush
+.PHONY: xcheck xcheck-fails scan-flush scan-flush-fails
+
+xcheck:
+	scripts/xcheck
+
+# The check must fail on a slave without its hreadyout reset and on bindings that read the macros during the table clear.
+xcheck-fails:
+	@mkdir -p build/checks
+	! scripts/xcheck tests/faults/xcheck_hreadyout_reset.patch > build/checks/xcheck_hreadyout_reset.log
+	grep -q '^X on ahb_hreadyout' build/checks/xcheck_hreadyout_reset.log
+	! scripts/xcheck tests/faults/xcheck_binding_during_clear.patch > build/checks/xcheck_binding_during_clear.log
+	grep -q '^X on egress result' build/checks/xcheck_binding_during_clear.log
+
+scan-flush: $(SLICE)/5_detail_place.odb
+	scripts/scan_flush build/checks/scan_flush_slice epm_slice $(SLICE)/scan_chains.txt $<
+
+# The flush must fail on a slice with the scan inputs of two flops in different chains swapped.
+scan-flush-fails: $(SLICE)/5_detail_place.odb
+	@mkdir -p build/checks
+	$(OPENROAD) tests/faults/scan_swap.tcl > build/checks/scan_swap_database.log
+	! scripts/scan_flush build/checks/scan_flush_swap epm_slice $(SLICE)/scan_chains.txt build/checks/scan_swap.odb > build/checks/scan_flush_swap.log
+	grep -q '^chain 3: .*, scan_out' build/checks/scan_flush_swap.log
+	grep -q '^chain 7: .*, scan_out' build/checks/scan_flush_swap.log
 
 -include flow/epm_top/top.mk
 

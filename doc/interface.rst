@@ -258,7 +258,7 @@ Pipe p uses bits ``[p*W +: W]`` of each vector, where W is the width of one pipe
      - both
      - chain c of slice p is bit ``TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS + p*SLICE_SCAN_CHAINS + c``; the top's core chains come first, then its fabric chains
 
-Scan ports carry no function: ``scan_out`` is low while ``scan_mode`` is low.
+Scan ports carry no function outside test: each ``scan_out`` follows the last flip-flop of its chain in every mode.
 
 Pipe timing
 -----------

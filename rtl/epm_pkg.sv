@@ -79,7 +79,7 @@ package epm_pkg;
   localparam logic [2:0] EV_WRONG_LAG = 3'd4;
 
   function automatic logic is_egress_op(input logic [OP_W-1:0] op);
-    return op inside {4'hC, 4'hD, 4'hE, 4'hF};
+    return op[3:2] == 2'b11;
   endfunction
 
   // bank 0 index: byte fold of the key
