@@ -1,0 +1,2066 @@
+// Self-checking testbench of epm_top, one scenario for each +test run
+`timescale 1ns / 1ps
+
+module epm_tb;
+
+  import epm_pkg::*;
+  import epm_ref_pkg::*;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // clocks and resets
+  real core_period;
+  real fabric_period;
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+
+  // pipes
+  logic [SLICES-1:0] ig_valid;
+  logic [SLICES*TAG_W-1:0] ig_tag;
+  logic [SLICES*PORT_W-1:0] ig_port;
+  logic [SLICES*GRP_W-1:0] ig_grp;
+  logic [SLICES*ECID_W-1:0] ig_ecid;
+  logic [SLICES-1:0] ig_res_valid;
+  logic [SLICES*TAG_W-1:0] ig_res_tag;
+  logic [SLICES-1:0] ig_res_hit;
+  logic [SLICES*VP_W-1:0] ig_res_vp;
+  logic [SLICES-1:0] eg_valid;
+  logic [SLICES*VP_W-1:0] eg_vp;
+  logic [SLICES*ECID_W-1:0] eg_src_ecid;
+  logic [SLICES*3-1:0] eg_pcp;
+  logic [SLICES-1:0] eg_dei;
+  logic [SLICES-1:0] eg_res_valid;
+  logic [SLICES-1:0] eg_res_hit;
+  logic [SLICES*64-1:0] eg_res_etag;
+  logic [SLICES*LAG_W-1:0] eg_res_lag;
+
+  // AHB-Lite
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic ahb_irq;
+
+  // test
+  logic scan_en;
+  logic scan_mode;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  epm_top dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .ig_valid      (ig_valid),
+    .ig_tag        (ig_tag),
+    .ig_port       (ig_port),
+    .ig_grp        (ig_grp),
+    .ig_ecid       (ig_ecid),
+    .ig_res_valid  (ig_res_valid),
+    .ig_res_tag    (ig_res_tag),
+    .ig_res_hit    (ig_res_hit),
+    .ig_res_vp     (ig_res_vp),
+    .eg_valid      (eg_valid),
+    .eg_vp         (eg_vp),
+    .eg_src_ecid   (eg_src_ecid),
+    .eg_pcp        (eg_pcp),
+    .eg_dei        (eg_dei),
+    .eg_res_valid  (eg_res_valid),
+    .eg_res_hit    (eg_res_hit),
+    .eg_res_etag   (eg_res_etag),
+    .eg_res_lag    (eg_res_lag),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks, fabric_clk offset by a fraction of a core cycle
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    fabric_period = 4.0 * core_period;
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(0.37 * core_period + 0.01);
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // failures
+  int failures = 0;
+  int failure_limit = 5;
+  string test_name;
+  bit trace = $test$plusargs("trace");
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("MISMATCH at %0t ps, cycle %0d, test %s: %s", $time, cycle, test_name, message);
+    if (failures >= failure_limit) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Model state
+
+  logic [6:0] port_lag [SLICES][64];
+  bit port_enabled [SLICES][64];
+  logic [7:0] lag_mask [128];
+  bit learning_on;
+  bit tables_ready;
+
+  // results that a slice may give for a key: old before the change, new after it
+  typedef struct {
+    int old_vp;
+    int new_vp;
+    bit switched;
+    longint closed;
+    bit unchecked;
+  } lookup_expect_t;
+
+  typedef struct {
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    bit switched;
+    longint closed;
+  } binding_expect_t;
+
+  lookup_expect_t lookup_expect [longint];
+  binding_expect_t binding_expect [longint];
+
+  int key_vp [int];
+  logic [7:0] key_slices [int];
+  logic [7:0] sent_slices [int];
+  int vp_owner [int];
+  int tentative_vp [int];
+  int tentative_owner [int];
+  bit no_learn [int];
+  bit keep_key [int];
+  int free_model [$];
+  int next_vp;
+  int next_ecid;
+
+  ingress_table tables [SLICES];
+
+  // events seen by the bench
+  event_t events_seen [$];
+  int event_totals [8];
+  int learned_events [int];
+  int aged_events [int];
+
+  function automatic longint slice_key(input int slice, input int key);
+    return (longint'(slice) << 32) | longint'(unsigned'(key));
+  endfunction
+
+  function automatic lookup_expect_t lookup_expect_of(input int slice, input int key);
+    lookup_expect_t stable;
+    if (lookup_expect.exists(slice_key(slice, key))) return lookup_expect[slice_key(slice, key)];
+    stable.old_vp = MISS;
+    stable.new_vp = MISS;
+    stable.switched = 0;
+    stable.closed = 0;
+    stable.unchecked = 0;
+    return stable;
+  endfunction
+
+  function automatic int lookup_now(input lookup_expect_t state);
+    return (state.switched || state.closed < NEVER) ? state.new_vp : state.old_vp;
+  endfunction
+
+  function automatic void open_lookup(input int slice, input int key, input int new_vp);
+    lookup_expect_t state;
+    state = lookup_expect_of(slice, key);
+    state.old_vp = lookup_now(state);
+    state.new_vp = new_vp;
+    state.switched = 0;
+    state.closed = NEVER;
+    lookup_expect[slice_key(slice, key)] = state;
+  endfunction
+
+  function automatic void close_lookup(input int slice, input int key, input int new_vp);
+    lookup_expect_t state;
+    state = lookup_expect_of(slice, key);
+    if (state.closed < NEVER) state.old_vp = lookup_now(state);
+    if (state.closed < NEVER) state.switched = 0;
+    state.new_vp = new_vp;
+    state.closed = cycle;
+    lookup_expect[slice_key(slice, key)] = state;
+  endfunction
+
+  function automatic void uncheck_lookup(input int slice, input int key);
+    lookup_expect_t state;
+    state = lookup_expect_of(slice, key);
+    state.unchecked = 1;
+    lookup_expect[slice_key(slice, key)] = state;
+  endfunction
+
+  function automatic binding_expect_t binding_expect_of(input int slice, input int vp);
+    binding_expect_t stable;
+    if (binding_expect.exists(slice_key(slice, vp))) return binding_expect[slice_key(slice, vp)];
+    stable.old_entry = '0;
+    stable.new_entry = '0;
+    stable.switched = 0;
+    stable.closed = 0;
+    return stable;
+  endfunction
+
+  function automatic logic [31:0] binding_now(input binding_expect_t state);
+    return (state.switched || state.closed < NEVER) ? state.new_entry : state.old_entry;
+  endfunction
+
+  function automatic void open_binding(input int slice, input int vp, input logic [31:0] entry);
+    binding_expect_t state;
+    state = binding_expect_of(slice, vp);
+    state.old_entry = binding_now(state);
+    state.new_entry = entry;
+    state.switched = 0;
+    state.closed = NEVER;
+    binding_expect[slice_key(slice, vp)] = state;
+  endfunction
+
+  function automatic void close_binding(input int slice, input int vp, input logic [31:0] entry);
+    binding_expect_t state;
+    state = binding_expect_of(slice, vp);
+    if (state.closed < NEVER) state.old_entry = binding_now(state);
+    if (state.closed < NEVER) state.switched = 0;
+    state.new_entry = entry;
+    state.closed = cycle;
+    binding_expect[slice_key(slice, vp)] = state;
+  endfunction
+
+  // core reset clears every table, list, mask and queue
+  function automatic void model_core_reset();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int port = 0; port < 64; port++) begin
+        port_lag[slice][port] = '0;
+        port_enabled[slice][port] = 0;
+      end
+      tables[slice].clear();
+    end
+    for (int lag = 0; lag < 128; lag++) lag_mask[lag] = '0;
+    learning_on = 1;
+    tables_ready = 0;
+    lookup_expect.delete();
+    binding_expect.delete();
+    key_vp.delete();
+    key_slices.delete();
+    sent_slices.delete();
+    vp_owner.delete();
+    tentative_vp.delete();
+    tentative_owner.delete();
+    learned_events.delete();
+    aged_events.delete();
+    free_model.delete();
+  endfunction
+
+  function automatic int fresh_key(input int lag);
+    int ecid;
+    next_ecid++;
+    ecid = (next_ecid * 40503 + 977) % (1 << 20);
+    return int'(make_key(lag[6:0], next_ecid[1:0], ecid[19:0]));
+  endfunction
+
+  // Pipe drivers and checkers
+
+  typedef struct {
+    logic [5:0] port;
+    logic [1:0] grp;
+    logic [19:0] ecid;
+  } lookup_t;
+
+  typedef struct {
+    logic [11:0] vp;
+    logic [19:0] source_ecid;
+    logic [2:0] pcp;
+    logic dei;
+  } binding_t;
+
+  typedef struct {
+    logic [7:0] tag;
+    int key;
+    bit enabled;
+    longint accepted;
+  } lookup_flight_t;
+
+  typedef struct {
+    binding_t request;
+    longint accepted;
+  } binding_flight_t;
+
+  bit ig_on [SLICES];
+  bit eg_on [SLICES];
+  bit ig_every_cycle [SLICES];
+  bit eg_every_cycle [SLICES];
+  lookup_t ig_script [SLICES][$];
+  lookup_t ig_flows [SLICES][$];
+  binding_t eg_script [SLICES][$];
+  int eg_flows [SLICES][$];
+  logic [7:0] ig_next_tag [SLICES];
+  lookup_flight_t ig_flight [SLICES][$];
+  binding_flight_t eg_flight [SLICES][$];
+
+  longint accept_from = NEVER;
+  longint results_ignored_until = NEVER;
+
+  // measurement
+  longint window_start = NEVER;
+  longint window_end = NEVER;
+  int ig_window_count [SLICES];
+  int eg_window_count [SLICES];
+  int ig_latency_max = 0;
+  int eg_latency_max = 0;
+  int ig_results = 0;
+  int eg_results = 0;
+  int hits_seen [SLICES];
+  longint last_ig_accept [SLICES];
+
+  function automatic bit pipe_slot_free(input int pipe, input longint slot);
+    return ((slot + 5 * pipe) % 16) != 0;
+  endfunction
+
+  function automatic int lookup_key(input int slice, input lookup_t request);
+    return int'(make_key(port_lag[slice][request.port], request.grp, request.ecid));
+  endfunction
+
+  // learning starts on a miss of an enabled port in the key's LAG
+  function automatic void note_lookup(input int slice, input int key);
+    logic [7:0] mask;
+    lookup_expect_t state;
+    sent_slices[key] = (sent_slices.exists(key) ? sent_slices[key] : 8'h00) | (8'h01 << slice);
+    if (!tables_ready || !learning_on || no_learn.exists(key)) return;
+    mask = lag_mask[key_lag(key)];
+    if (!mask[slice]) return;
+    state = lookup_expect_of(slice, key);
+    if (state.closed == NEVER || lookup_now(state) != MISS) return;
+    for (int other = 0; other < SLICES; other++) begin
+      if (mask[other] && !(key_slices.exists(key) && key_slices[key][other])) begin
+        open_lookup(other, key, key_vp.exists(key) ? key_vp[key] : ANY_VP);
+      end
+    end
+  endfunction
+
+  function automatic bit vp_matches(input int expected, input int key, input bit hit, input int vp);
+    if (expected == MISS) return !hit;
+    if (!hit) return 0;
+    if (expected != ANY_VP) return vp == expected;
+    if (tentative_vp.exists(key)) return vp == tentative_vp[key];
+    if (vp_owner.exists(vp) || tentative_owner.exists(vp)) return 0;
+    foreach (free_model[index]) begin
+      if (free_model[index] == vp) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_lookup(input int slice, input lookup_flight_t flight, input bit hit, input int vp);
+    lookup_expect_t state;
+    bit old_ok;
+    bit new_ok;
+    if (hit) hits_seen[slice]++;
+    if (!hit && vp != 0) fail($sformatf("pipe %0d tag %0h: miss with VP %0h", slice, flight.tag, vp));
+    if (!flight.enabled) begin
+      if (hit) fail($sformatf("pipe %0d tag %0h: hit on a disabled port", slice, flight.tag));
+      return;
+    end
+    state = lookup_expect_of(slice, flight.key);
+    if (state.unchecked) return;
+    old_ok = vp_matches(state.old_vp, flight.key, hit, vp);
+    new_ok = vp_matches(state.new_vp, flight.key, hit, vp);
+    if (flight.accepted > state.closed || state.switched) begin
+      if (!new_ok) fail($sformatf("pipe %0d key %0h accepted at %0d: got hit %0b VP %0h, expected %s (changed by %0d)",
+                                  slice, flight.key, flight.accepted, hit, vp,
+                                  state.new_vp == MISS ? "a miss" : $sformatf("VP %0h", state.new_vp), state.closed));
+    end else if (!old_ok && !new_ok) begin
+      fail($sformatf("pipe %0d key %0h accepted at %0d: got hit %0b VP %0h, expected old %0d or new %0d",
+                     slice, flight.key, flight.accepted, hit, vp, state.old_vp, state.new_vp));
+    end else if (new_ok && !old_ok) begin
+      state.switched = 1;
+      if (state.new_vp == ANY_VP) begin
+        tentative_vp[flight.key] = vp;
+        tentative_owner[vp] = flight.key;
+      end
+      lookup_expect[slice_key(slice, flight.key)] = state;
+    end
+  endfunction
+
+  function automatic void check_binding(input int slice, input binding_flight_t flight, input bit hit,
+                                        input logic [63:0] tag, input logic [6:0] lag);
+    binding_expect_t state;
+    logic [31:0] entry;
+    bit old_ok;
+    bit new_ok;
+    state = binding_expect_of(slice, flight.request.vp);
+    entry = state.old_entry;
+    old_ok = hit == entry[31] && tag == etag(entry, flight.request.source_ecid, flight.request.pcp, flight.request.dei)
+             && lag == egress_lag(entry);
+    entry = state.new_entry;
+    new_ok = hit == entry[31] && tag == etag(entry, flight.request.source_ecid, flight.request.pcp, flight.request.dei)
+             && lag == egress_lag(entry);
+    if (flight.accepted > state.closed || state.switched) begin
+      if (!new_ok) fail($sformatf("egress pipe %0d VP %0h accepted at %0d (written by %0d): got hit %0b E-TAG %016h LAG %0d, expected E-TAG %016h LAG %0d",
+                                  slice, flight.request.vp, flight.accepted, state.closed, hit, tag, lag,
+                                  etag(entry, flight.request.source_ecid, flight.request.pcp, flight.request.dei),
+                                  egress_lag(entry)));
+    end else if (!old_ok && !new_ok) begin
+      fail($sformatf("egress pipe %0d VP %0h: got hit %0b E-TAG %016h, neither the old nor the new entry",
+                     slice, flight.request.vp, hit, tag));
+    end else if (new_ok && !old_ok) begin
+      state.switched = 1;
+      binding_expect[slice_key(slice, flight.request.vp)] = state;
+    end
+  endfunction
+
+  // results are sampled half a cycle before the receiving edge
+  function automatic void check_results();
+    longint receiving;
+    lookup_flight_t lookup_flight;
+    binding_flight_t binding_flight;
+    receiving = cycle + 1;
+    for (int pipe = 0; pipe < SLICES; pipe++) begin
+      if (receiving <= results_ignored_until) begin
+        ig_flight[pipe].delete();
+        eg_flight[pipe].delete();
+        continue;
+      end
+
+      // ingress
+      if (ig_res_valid[pipe] === 1'b1) begin
+        if (ig_flight[pipe].size() == 0) begin
+          fail($sformatf("pipe %0d: ingress result with no request", pipe));
+        end else begin
+          lookup_flight = ig_flight[pipe].pop_front();
+          if (receiving - lookup_flight.accepted > ig_latency_max) ig_latency_max = int'(receiving - lookup_flight.accepted);
+          if (receiving - lookup_flight.accepted != INGRESS_LATENCY)
+            fail($sformatf("pipe %0d tag %0h: ingress latency %0d", pipe, lookup_flight.tag, receiving - lookup_flight.accepted));
+          if (ig_res_tag[pipe*TAG_W +: TAG_W] !== lookup_flight.tag)
+            fail($sformatf("pipe %0d: result tag %0h, expected %0h", pipe, ig_res_tag[pipe*TAG_W +: TAG_W], lookup_flight.tag));
+          check_lookup(pipe, lookup_flight, ig_res_hit[pipe], int'(ig_res_vp[pipe*VP_W +: VP_W]));
+          ig_results++;
+          if (receiving >= window_start && receiving < window_end) ig_window_count[pipe]++;
+        end
+      end else if (ig_flight[pipe].size() > 0 && receiving - ig_flight[pipe][0].accepted >= INGRESS_LATENCY) begin
+        fail($sformatf("pipe %0d tag %0h: no ingress result %0d cycles after the request", pipe,
+                       ig_flight[pipe][0].tag, receiving - ig_flight[pipe][0].accepted));
+        void'(ig_flight[pipe].pop_front());
+      end
+
+      // egress
+      if (eg_res_valid[pipe] === 1'b1) begin
+        if (eg_flight[pipe].size() == 0) begin
+          fail($sformatf("pipe %0d: egress result with no request", pipe));
+        end else begin
+          binding_flight = eg_flight[pipe].pop_front();
+          if (receiving - binding_flight.accepted > eg_latency_max) eg_latency_max = int'(receiving - binding_flight.accepted);
+          if (receiving - binding_flight.accepted != EGRESS_LATENCY)
+            fail($sformatf("pipe %0d VP %0h: egress latency %0d", pipe, binding_flight.request.vp, receiving - binding_flight.accepted));
+          check_binding(pipe, binding_flight, eg_res_hit[pipe], eg_res_etag[pipe*64 +: 64], eg_res_lag[pipe*LAG_W +: LAG_W]);
+          eg_results++;
+          if (receiving >= window_start && receiving < window_end) eg_window_count[pipe]++;
+        end
+      end else if (eg_flight[pipe].size() > 0 && receiving - eg_flight[pipe][0].accepted >= EGRESS_LATENCY) begin
+        fail($sformatf("pipe %0d VP %0h: no egress result %0d cycles after the request", pipe,
+                       eg_flight[pipe][0].request.vp, receiving - eg_flight[pipe][0].accepted));
+        void'(eg_flight[pipe].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void drive_requests();
+    longint slot;
+    lookup_t lookup;
+    binding_t binding;
+    lookup_flight_t lookup_flight;
+    binding_flight_t binding_flight;
+    bit send;
+    int pick;
+    slot = cycle + 1;
+    for (int pipe = 0; pipe < SLICES; pipe++) begin
+
+      // ingress
+      send = 0;
+      if (ig_on[pipe] && (ig_every_cycle[pipe] || pipe_slot_free(pipe, slot))) begin
+        if (ig_script[pipe].size() > 0) begin
+          lookup = ig_script[pipe].pop_front();
+          send = 1;
+        end else if (ig_flows[pipe].size() > 0) begin
+          pick = $urandom_range(0, ig_flows[pipe].size() - 1);
+          lookup = ig_flows[pipe][pick];
+          send = 1;
+        end
+      end
+      ig_valid[pipe] = send;
+      if (send) begin
+        ig_tag[pipe*TAG_W +: TAG_W] = ig_next_tag[pipe];
+        ig_port[pipe*PORT_W +: PORT_W] = lookup.port;
+        ig_grp[pipe*GRP_W +: GRP_W] = lookup.grp;
+        ig_ecid[pipe*ECID_W +: ECID_W] = lookup.ecid;
+        if (slot >= accept_from) begin
+          lookup_flight.tag = ig_next_tag[pipe];
+          lookup_flight.key = lookup_key(pipe, lookup);
+          lookup_flight.enabled = port_enabled[pipe][lookup.port];
+          lookup_flight.accepted = slot;
+          ig_flight[pipe].push_back(lookup_flight);
+          if (lookup_flight.enabled) note_lookup(pipe, lookup_flight.key);
+          last_ig_accept[pipe] = slot;
+        end
+        ig_next_tag[pipe] = ig_next_tag[pipe] + 8'd1;
+      end
+
+      // egress
+      send = 0;
+      if (eg_on[pipe] && (eg_every_cycle[pipe] || pipe_slot_free(pipe, slot + 7))) begin
+        if (eg_script[pipe].size() > 0) begin
+          binding = eg_script[pipe].pop_front();
+          send = 1;
+        end else if (eg_flows[pipe].size() > 0) begin
+          pick = $urandom_range(0, eg_flows[pipe].size() - 1);
+          binding.vp = eg_flows[pipe][pick][11:0];
+          binding.source_ecid = 20'($urandom);
+          binding.pcp = 3'($urandom);
+          binding.dei = 1'($urandom);
+          send = 1;
+        end
+      end
+      eg_valid[pipe] = send;
+      if (send) begin
+        eg_vp[pipe*VP_W +: VP_W] = binding.vp;
+        eg_src_ecid[pipe*ECID_W +: ECID_W] = binding.source_ecid;
+        eg_pcp[pipe*3 +: 3] = binding.pcp;
+        eg_dei[pipe] = binding.dei;
+        if (slot >= accept_from) begin
+          binding_flight.request = binding;
+          binding_flight.accepted = slot;
+          eg_flight[pipe].push_back(binding_flight);
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    check_results();
+    drive_requests();
+  end
+
+  // AHB-Lite master, driven and sampled at the falling edge of fabric_clk
+
+  bit ahb_waited;
+
+  // one process owns the bus; callers hand it a transfer and wait
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [2:0] size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_request;
+  bit ahb_busy = 0;
+  logic [31:0] ahb_read_data;
+  bit ahb_error;
+
+  initial begin
+    forever begin
+      int waits;
+      bit ready;
+      bit response;
+      bit first_error;
+      wait (ahb_busy);
+      waits = 0;
+      ahb_waited = 0;
+      while (ahb_hreadyout !== 1'b1) begin
+        @(negedge fabric_clk);
+        ahb_waited = 1;
+        waits++;
+        if (waits > 2000) begin
+          fail($sformatf("AHB: hreadyout low for 2000 cycles before %0h", ahb_request.address));
+          break;
+        end
+      end
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = ahb_request.address;
+      ahb_hwrite = ahb_request.write;
+      ahb_hsize = ahb_request.size;
+      @(negedge fabric_clk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = ahb_request.write ? ahb_request.data : 32'h0;
+      first_error = 0;
+      waits = 0;
+      forever begin
+        #(0.01);
+        ready = ahb_hreadyout;
+        response = ahb_hresp;
+        ahb_read_data = ahb_hrdata;
+        if (ready) break;
+        if (response) first_error = 1;
+        @(negedge fabric_clk);
+        waits++;
+        if (waits > 2000) begin
+          fail($sformatf("AHB: no response to %s %0h", ahb_request.write ? "write" : "read", ahb_request.address));
+          break;
+        end
+      end
+      ahb_error = response;
+      if (response && !first_error) fail($sformatf("AHB: one-cycle ERROR response at %0h", ahb_request.address));
+      if (trace) $display("AHB %s %0h data %0h error %0b at cycle %0d", ahb_request.write ? "write" : "read ",
+                          ahb_request.address, ahb_request.write ? ahb_request.data : ahb_read_data, response, cycle);
+      @(negedge fabric_clk);
+      ahb_busy = 0;
+    end
+  end
+
+  // called at a falling edge of fabric_clk; returns at one
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    ahb_request.write = write;
+    ahb_request.address = address;
+    ahb_request.data = data;
+    ahb_request.size = size;
+    ahb_busy = 1;
+    wait (!ahb_busy);
+    read_data = ahb_read_data;
+    error = ahb_error;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(0, address, 32'h0, 3'd2, data, error);
+    if (error) fail($sformatf("AHB: read of %0h answered ERROR", address));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1, address, data, 3'd2, unused, error);
+    if (error) fail($sformatf("AHB: write of %0h to %0h answered ERROR", data, address));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(write, address, 32'h0, size, unused, error);
+    if (!error) fail($sformatf("AHB: %s of %0h size %0d answered OKAY, expected ERROR", write ? "write" : "read", address, size));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %0h (%0d), expected %0h (%0d)", name, data, data, expected, expected));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Commands and configuration
+
+  typedef struct {
+    logic [3:0] operation;
+    logic [7:0] mask;
+    logic [31:0] argument0;
+    logic [31:0] argument1;
+  } command_t;
+
+  command_t command_request;
+  bit command_running = 0;
+  int command_result;
+  logic [41:0] command_data;
+
+  initial begin
+    forever begin
+      logic [31:0] status;
+      logic [31:0] low;
+      logic [31:0] high;
+      int polls;
+      wait (command_running);
+      reg_write(REG_COMMAND_ARG0, command_request.argument0);
+      reg_write(REG_COMMAND_ARG1, command_request.argument1);
+      reg_write(REG_COMMAND, {16'h0, command_request.mask, 4'h0, command_request.operation});
+      polls = 0;
+      forever begin
+        reg_read(REG_COMMAND_STATUS, status);
+        if (!status[31]) break;
+        polls++;
+        if (polls > 2000) begin
+          fail($sformatf("command %0d to mask %0h still busy", command_request.operation, command_request.mask));
+          break;
+        end
+      end
+      command_result = int'(status[2:0]);
+      command_data = '0;
+      if (command_request.operation inside {OP_READ_INGRESS, OP_READ_AGE, OP_READ_COUNTER, OP_READ_EGRESS}) begin
+        reg_read(REG_COMMAND_DATA0, low);
+        reg_read(REG_COMMAND_DATA1, high);
+        command_data = {high[9:0], low};
+      end
+      command_running = 0;
+    end
+  end
+
+  task automatic run_command(input logic [3:0] operation, input logic [7:0] mask, input logic [31:0] argument0,
+                             input logic [31:0] argument1, output int result, output logic [41:0] data);
+    command_request.operation = operation;
+    command_request.mask = mask;
+    command_request.argument0 = argument0;
+    command_request.argument1 = argument1;
+    command_running = 1;
+    wait (!command_running);
+    result = command_result;
+    data = command_data;
+  endtask
+
+  task automatic command_ok(input logic [3:0] operation, input logic [7:0] mask, input logic [31:0] argument0,
+                            input logic [31:0] argument1, output logic [41:0] data);
+    int result;
+    run_command(operation, mask, argument0, argument1, result, data);
+    if (result != RESULT_DONE) fail($sformatf("command %0d to mask %0h ended with result %0d", operation, mask, result));
+  endtask
+
+  task automatic set_port(input logic [7:0] mask, input int port, input bit enable, input int lag);
+    logic [41:0] unused;
+    command_ok(OP_SET_PORT_LAG, mask, 32'(port), {24'h0, enable, lag[6:0]}, unused);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (mask[slice]) begin
+        port_lag[slice][port] = lag[6:0];
+        port_enabled[slice][port] = enable;
+      end
+    end
+  endtask
+
+  task automatic set_lag_mask(input int lag, input logic [7:0] mask);
+    reg_write(REG_LAG_MASK + 16'(4 * lag), {24'h0, mask});
+    lag_mask[lag] = mask;
+  endtask
+
+  task automatic read_counter(input int slice, input int counter, output int value);
+    logic [41:0] data;
+    command_ok(OP_READ_COUNTER, 8'h01 << slice, 32'(counter), 32'h0, data);
+    value = int'(data[31:0]);
+  endtask
+
+  task automatic push_vps(input int count);
+    for (int index = 0; index < count; index++) begin
+      reg_write(REG_FREE_PUSH, 32'(next_vp));
+      free_model.push_back(next_vp);
+      next_vp++;
+    end
+  endtask
+
+  task automatic top_up_free_list();
+    if (free_model.size() < 24) push_vps(FREE_LIST_DEPTH - free_model.size() - 8);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_READY]) break;
+      polls++;
+      if (polls > 400) begin
+        fail("STATUS.ready never rose after the core reset");
+        break;
+      end
+    end
+    tables_ready = 1;
+  endtask
+
+  // Events
+
+  function automatic void handle_event(input event_t seen);
+    logic [7:0] mask;
+    int index;
+    events_seen.push_back(seen);
+    event_totals[seen.kind]++;
+    mask = lag_mask[key_lag(seen.key)];
+    case (seen.kind)
+      EV_LEARNED: begin
+        learned_events[seen.key] = (learned_events.exists(seen.key) ? learned_events[seen.key] : 0) + 1;
+        if (!mask[seen.slice]) fail($sformatf("LEARNED of key %0h from slice %0d outside its LAG mask %0h", seen.key, seen.slice, mask));
+        if (!(sent_slices.exists(seen.key) && sent_slices[seen.key][seen.slice]))
+          fail($sformatf("LEARNED of key %0h from slice %0d, which never looked it up", seen.key, seen.slice));
+        if (seen.bound) begin
+          if (!key_vp.exists(seen.key) || key_vp[seen.key] != seen.vp)
+            fail($sformatf("LEARNED with bound for key %0h VP %0h, which no slice holds", seen.key, seen.vp));
+          else if (key_slices[seen.key][seen.slice])
+            fail($sformatf("LEARNED with bound for key %0h in slice %0d, which already held it", seen.key, seen.slice));
+        end else begin
+          if (key_vp.exists(seen.key)) fail($sformatf("second LEARNED of key %0h: VP %0h after VP %0h", seen.key, seen.vp, key_vp[seen.key]));
+          if (vp_owner.exists(seen.vp)) fail($sformatf("VP %0h given to key %0h while held by key %0h", seen.vp, seen.key, vp_owner[seen.vp]));
+          if (tentative_vp.exists(seen.key) && tentative_vp[seen.key] != seen.vp)
+            fail($sformatf("LEARNED of key %0h with VP %0h, but lookups hit VP %0h", seen.key, seen.vp, tentative_vp[seen.key]));
+          index = -1;
+          foreach (free_model[position]) if (free_model[position] == seen.vp) index = position;
+          if (index < 0) fail($sformatf("LEARNED of key %0h with VP %0h, which is not on the free list", seen.key, seen.vp));
+          else free_model.delete(index);
+          for (int slice = 0; slice < SLICES; slice++) close_binding(slice, seen.vp, egress_entry(seen.key));
+        end
+        if (tentative_vp.exists(seen.key)) begin
+          tentative_owner.delete(tentative_vp[seen.key]);
+          tentative_vp.delete(seen.key);
+        end
+        key_vp[seen.key] = seen.vp;
+        vp_owner[seen.vp] = seen.key;
+        key_slices[seen.key] = mask;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          if (mask[slice]) begin
+            int bank;
+            close_lookup(slice, seen.key, seen.vp);
+            void'(tables[slice].install(seen.key, seen.vp, bank));
+          end
+        end
+      end
+      EV_AGED_OUT: begin
+        aged_events[seen.key] = (aged_events.exists(seen.key) ? aged_events[seen.key] : 0) + 1;
+        if (keep_key.exists(seen.key)) fail($sformatf("AGED_OUT of key %0h, which is hit", seen.key));
+        if (!key_vp.exists(seen.key) || key_vp[seen.key] != seen.vp) begin
+          fail($sformatf("AGED_OUT of key %0h VP %0h, which is not held", seen.key, seen.vp));
+        end else begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            if (key_slices[seen.key][slice]) begin
+              close_lookup(slice, seen.key, MISS);
+              void'(tables[slice].delete(seen.key));
+            end
+          end
+          vp_owner.delete(seen.vp);
+          key_vp.delete(seen.key);
+          key_slices.delete(seen.key);
+        end
+      end
+      EV_INSTALL_FAILED: begin
+        if (!seen.bound) begin
+          index = -1;
+          foreach (free_model[position]) if (free_model[position] == seen.vp) index = position;
+          if (index < 0) fail($sformatf("INSTALL_FAILED of key %0h with VP %0h, which is not on the free list", seen.key, seen.vp));
+          else free_model.delete(index);
+        end
+      end
+      EV_WRONG_LAG: begin
+        if (mask[seen.slice]) fail($sformatf("WRONG_LAG of key %0h from slice %0d, which is in mask %0h", seen.key, seen.slice, mask));
+      end
+      default: fail($sformatf("event of unknown type %0d", seen.kind));
+    endcase
+  endfunction
+
+  bit draining = 0;
+
+  initial begin
+    forever begin
+      logic [31:0] head0;
+      logic [31:0] head1;
+      wait (draining);
+      forever begin
+        reg_read(REG_EVENT_HEAD0, head0);
+        if (!head0[31]) break;
+        reg_read(REG_EVENT_HEAD1, head1);
+        reg_write(REG_EVENT_POP, 32'h0);
+        handle_event(decode_event(head0, head1));
+      end
+      draining = 0;
+    end
+  end
+
+  task automatic drain_events();
+    draining = 1;
+    wait (!draining);
+  endtask
+
+  // Traffic
+
+  function automatic lookup_t lookup_of(input int slice, input int key);
+    lookup_t request;
+    request.port = 6'd63;
+    for (int port = 0; port < 64; port++) begin
+      if (port_enabled[slice][port] && port_lag[slice][port] == key_lag(key)) begin
+        request.port = port[5:0];
+        break;
+      end
+    end
+    request.grp = key_grp(key);
+    request.ecid = key_ecid(key);
+    return request;
+  endfunction
+
+  function automatic lookup_t disabled_lookup();
+    lookup_t request;
+    request.port = 6'd63;
+    request.grp = 2'($urandom);
+    request.ecid = 20'($urandom);
+    return request;
+  endfunction
+
+  function automatic int first_slice(input logic [7:0] mask);
+    for (int slice = 0; slice < SLICES; slice++) if (mask[slice]) return slice;
+    return 0;
+  endfunction
+
+  task automatic stop_traffic();
+    for (int pipe = 0; pipe < SLICES; pipe++) begin
+      ig_on[pipe] = 0;
+      eg_on[pipe] = 0;
+      ig_every_cycle[pipe] = 0;
+      eg_every_cycle[pipe] = 0;
+      ig_flows[pipe].delete();
+      eg_flows[pipe].delete();
+    end
+    wait_cycles(12);
+    for (int pipe = 0; pipe < SLICES; pipe++) begin
+      if (ig_flight[pipe].size() != 0 || eg_flight[pipe].size() != 0) fail($sformatf("pipe %0d: results still missing", pipe));
+    end
+  endtask
+
+  // keys are learned when every one has its LEARNED event
+  task automatic wait_learned(input int keys [$], input int limit_cycles);
+    longint start;
+    int missing;
+    start = cycle;
+    forever begin
+      drain_events();
+      missing = 0;
+      foreach (keys[index]) if (!learned_events.exists(keys[index])) missing++;
+      if (missing == 0) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d of %0d keys not learned after %0d cycles", missing, keys.size(), limit_cycles));
+        foreach (keys[index]) if (!learned_events.exists(keys[index])) $display("key %0h not learned", keys[index]);
+        break;
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  // Keys are learned in batches that the event queue holds, so that no LEARNED event is lost to
+  // the slow AHB reads. Each key is looked up once on one slice of its LAG, and once more if missed.
+  task automatic learn_keys(input int keys [$]);
+    int batch [$];
+    int sent [SLICES];
+    while (keys.size() > 0) begin
+      batch.delete();
+      for (int slice = 0; slice < SLICES; slice++) sent[slice] = 0;
+      while (keys.size() > 0 && batch.size() < EVENT_DEPTH / 2) batch.push_back(keys.pop_front());
+      foreach (batch[index]) begin
+        logic [7:0] mask;
+        int slice;
+        mask = lag_mask[key_lag(batch[index])];
+        slice = first_slice(mask);
+        for (int other = 0; other < SLICES; other++) if (mask[other] && sent[other] < sent[slice]) slice = other;
+        sent[slice]++;
+        ig_script[slice].push_back(lookup_of(slice, batch[index]));
+        ig_on[slice] = 1;
+      end
+      top_up_free_list();
+      wait_learned(batch, 1500);
+    end
+  endtask
+
+  // lookups of a key on every slice of its LAG, as flows
+  task automatic add_flow(input int key);
+    logic [7:0] mask;
+    mask = lag_mask[key_lag(key)];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (mask[slice]) begin
+        ig_flows[slice].push_back(lookup_of(slice, key));
+        ig_on[slice] = 1;
+      end
+    end
+  endtask
+
+  // Reset and bring-up
+
+  task automatic assert_core_reset();
+    #(0.3 * core_period);
+    core_rst_n = 1'b0;
+    accept_from = NEVER;
+    results_ignored_until = cycle + 6;
+    model_core_reset();
+  endtask
+
+  // the 4th rising edge after the release is the first to accept a request
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    #(0.2 * core_period);
+    core_rst_n = 1'b1;
+    accept_from = cycle + 4;
+    results_ignored_until = cycle;
+  endtask
+
+  task automatic standard_configuration();
+    for (int slice = 0; slice < SLICES; slice++) set_lag_mask(slice + 1, 8'h01 << slice);
+    set_lag_mask(10, 8'h03);
+    set_lag_mask(12, 8'hFF);
+    for (int slice = 0; slice < SLICES; slice++) set_port(8'h01 << slice, 0, 1, slice + 1);
+    set_port(8'h03, 1, 1, 10);
+    set_port(8'hFF, 2, 1, 12);
+    begin
+      logic [41:0] unused;
+      command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'h0, unused);
+    end
+  endtask
+
+  task automatic power_up();
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ig_valid = '0;
+    ig_tag = '0;
+    ig_port = '0;
+    ig_grp = '0;
+    ig_ecid = '0;
+    eg_valid = '0;
+    eg_vp = '0;
+    eg_src_ecid = '0;
+    eg_pcp = '0;
+    eg_dei = '0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) tables[slice] = new();
+    model_core_reset();
+    next_vp = 16;
+    next_ecid = 0;
+    #(10.3 * core_period);
+    fabric_rst_n = 1'b1;
+    wait_cycles(3);
+    release_core_reset();
+    @(negedge fabric_clk);
+    wait_ready();
+  endtask
+
+  task automatic bring_up(input int vps);
+    power_up();
+    standard_configuration();
+    push_vps(vps);
+  endtask
+
+  task automatic check_free_count();
+    expect_register(REG_FREE_COUNT, 32'(free_model.size()), "FREE_COUNT");
+  endtask
+
+  bit event_drops_expected = 0;
+
+  task automatic finish_test();
+    stop_traffic();
+    drain_events();
+    check_free_count();
+    if (!event_drops_expected) expect_register(REG_COUNT_EVENT_DROP, 32'h0, "COUNT_EVENT_DROP");
+    $display("checked %0d lookups and %0d bindings, %0d events", ig_results, eg_results, events_seen.size());
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Runs
+
+  // 15 of 16 cycles on every pipe, hits and misses mixed, bindings on learned VPs
+  task automatic test_workload();
+    int keys [$];
+    int window_cycles;
+    int worst_ig;
+    int worst_eg;
+    bring_up(FREE_LIST_DEPTH);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int count = 0; count < 3; count++) keys.push_back(fresh_key(slice + 1));
+    end
+    for (int count = 0; count < 4; count++) keys.push_back(fresh_key(10));
+    for (int count = 0; count < 6; count++) keys.push_back(fresh_key(12));
+    learn_keys(keys);
+    foreach (keys[index]) add_flow(keys[index]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_flows[slice].push_back(lookup_of(slice, fresh_key(slice + 1)));
+      foreach (keys[index]) if (key_vp.exists(keys[index])) eg_flows[slice].push_back(key_vp[keys[index]]);
+      eg_flows[slice].push_back(4000 + slice);
+      eg_flows[slice].push_back(4090);
+      ig_on[slice] = 1;
+      eg_on[slice] = 1;
+    end
+
+    // steady window of whole 16-cycle periods
+    wait_cycles(64);
+    window_cycles = 3200;
+    window_start = ((cycle + 32) / 16) * 16;
+    window_end = window_start + window_cycles;
+    wait_cycles(window_cycles + 64);
+    drain_events();
+    stop_traffic();
+    drain_events();
+    worst_ig = ig_window_count[0];
+    worst_eg = eg_window_count[0];
+    for (int slice = 1; slice < SLICES; slice++) begin
+      if (ig_window_count[slice] < worst_ig) worst_ig = ig_window_count[slice];
+      if (eg_window_count[slice] < worst_eg) worst_eg = eg_window_count[slice];
+    end
+    $display("FIGURE ig_lookups_per_kcycle %0.2f", 1000.0 * worst_ig / window_cycles);
+    $display("FIGURE eg_bindings_per_kcycle %0.2f", 1000.0 * worst_eg / window_cycles);
+    $display("FIGURE ig_latency_cycles %0d", ig_latency_max);
+    $display("FIGURE eg_latency_cycles %0d", eg_latency_max);
+    if (worst_ig * 16 != window_cycles * 15) fail($sformatf("worst pipe gave %0d lookups in %0d cycles", worst_ig, window_cycles));
+    if (worst_eg * 16 != window_cycles * 15) fail($sformatf("worst pipe gave %0d bindings in %0d cycles", worst_eg, window_cycles));
+    if (event_totals[EV_LEARNED] != keys.size() + SLICES) fail($sformatf("%0d LEARNED events, expected %0d", event_totals[EV_LEARNED], keys.size() + SLICES));
+    expect_register(REG_COUNT_LEARNED, 32'(event_totals[EV_LEARNED]), "COUNT_LEARNED");
+    finish_test();
+  endtask
+
+  // bursts, interleaved new flows, one busy flow on two pipes, and a flood
+  task automatic test_learn();
+    int burst [$];
+    int interleaved [$];
+    int flood [$];
+    int busy [$];
+    int value;
+    logic [31:0] free_before;
+    logic [31:0] free_after;
+    bring_up(FREE_LIST_DEPTH);
+
+    // PENDING_DEPTH new keys on three slices at once, one lookup each
+    for (int slice = 3; slice < 6; slice++) begin
+      for (int count = 0; count < PENDING_DEPTH; count++) begin
+        burst.push_back(fresh_key(slice + 1));
+        ig_script[slice].push_back(lookup_of(slice, burst[$]));
+      end
+      ig_on[slice] = 1;
+    end
+    wait_learned(burst, 4000);
+    for (int slice = 3; slice < 6; slice++) begin
+      read_counter(slice, COUNTER_QUEUE_DROP, value);
+      if (value != 0) fail($sformatf("slice %0d dropped %0d misses of a burst of %0d", slice, value, PENDING_DEPTH));
+    end
+
+    // K1 K2 K1 K3 K1 K4, then K1 at line rate
+    for (int count = 0; count < 4; count++) interleaved.push_back(fresh_key(3));
+    for (int count = 1; count < 4; count++) begin
+      ig_script[2].push_back(lookup_of(2, interleaved[0]));
+      ig_script[2].push_back(lookup_of(2, interleaved[count]));
+    end
+    repeat (60) ig_script[2].push_back(lookup_of(2, interleaved[0]));
+    ig_on[2] = 1;
+    wait_learned(interleaved, 4000);
+    read_counter(2, COUNTER_QUEUE_DROP, value);
+    if (value != 0) fail($sformatf("slice 2 dropped %0d misses of interleaved new flows", value));
+
+    // one new flow at line rate on both pipes of LAG 10
+    wait_cycles(100);
+    drain_events();
+    reg_read(REG_FREE_COUNT, free_before);
+    busy.push_back(fresh_key(10));
+    add_flow(busy[0]);
+    wait_learned(busy, 4000);
+    wait_cycles(300);
+    stop_traffic();
+    drain_events();
+    reg_read(REG_FREE_COUNT, free_after);
+    if (free_after != free_before - 1) fail($sformatf("busy flow on two pipes took %0d VPs", free_before - free_after));
+    if (learned_events[busy[0]] != 1) fail($sformatf("busy flow gave %0d LEARNED events", learned_events[busy[0]]));
+
+    // flood: more new keys than the queues hold, on two pipes, until all are learned
+    for (int slice = 4; slice < 6; slice++) begin
+      for (int count = 0; count < PENDING_DEPTH + 4; count++) begin
+        flood.push_back(fresh_key(slice + 1));
+        ig_flows[slice].push_back(lookup_of(slice, flood[$]));
+      end
+      ig_on[slice] = 1;
+    end
+    top_up_free_list();
+    wait_learned(flood, 20000);
+    wait_cycles(100);
+    finish_learn_checks();
+    finish_test();
+  endtask
+
+  task automatic finish_learn_checks();
+    stop_traffic();
+    drain_events();
+    foreach (learned_events[key]) begin
+      if (learned_events[key] != 1) fail($sformatf("key %0h learned %0d times", key, learned_events[key]));
+    end
+    expect_register(REG_COUNT_LEARNED, 32'(event_totals[EV_LEARNED]), "COUNT_LEARNED");
+  endtask
+
+  // age of the copy of a key in one slice, from its bucket's slots
+  task automatic copy_age(input int slice, input int key, output logic [1:0] age, output bit found);
+    logic [41:0] read_data;
+    int bank;
+    int index;
+    int vp;
+    found = 0;
+    age = AGE_FREE;
+    bank = tables[slice].find(key, vp);
+    if (bank < 0) return;
+    index = bank == 0 ? int'(bucket_index0(key)) : int'(bucket_index1(key));
+    for (int slot = 0; slot < 3; slot++) begin
+      command_ok(OP_READ_INGRESS, 8'h01 << slice, 32'(ingress_address(bank, index, slot)), 32'h0, read_data);
+      if (read_data == ingress_entry(key, vp)) begin
+        found = 1;
+        command_ok(OP_READ_AGE, 8'h01 << slice, 32'(age_word(bank, index) + 64 * (age_bit(index, slot) / 32)), 32'h0, read_data);
+        age = read_data[age_bit(index, slot) % 32 +: 2];
+      end
+    end
+  endtask
+
+  // LAG-wide keys aging out over several sweep passes, one kept alive on one pipe
+  task automatic test_aging();
+    int kept;
+    int idle [$];
+    int burst [$];
+    int relearn [$];
+    int value;
+    int all_keys [$];
+    longint sweep_start;
+    logic [41:0] unused;
+    bring_up(FREE_LIST_DEPTH);
+    kept = fresh_key(10);
+    idle.push_back(fresh_key(10));
+    idle.push_back(fresh_key(12));
+    idle.push_back(fresh_key(5));
+    idle.push_back(fresh_key(6));
+    all_keys = idle;
+    all_keys.push_back(kept);
+    learn_keys(all_keys);
+    keep_key[kept] = 1;
+    ig_flows[0].push_back(lookup_of(0, kept));
+    ig_on[0] = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (key_vp.exists(kept)) eg_flows[slice].push_back(key_vp[kept]);
+      eg_on[slice] = 1;
+    end
+
+    // a pass of the sweep takes 64 words of 8 cycles
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'd8, unused);
+    sweep_start = cycle;
+
+    // a learn burst while the sweep runs
+    wait_cycles(700);
+    for (int count = 0; count < PENDING_DEPTH; count++) begin
+      burst.push_back(fresh_key(7));
+      ig_script[6].push_back(lookup_of(6, burst[$]));
+    end
+    ig_on[6] = 1;
+    wait_learned(burst, 4000);
+    read_counter(6, COUNTER_QUEUE_DROP, value);
+    if (value != 0) fail($sformatf("slice 6 dropped %0d misses of a burst during the sweep", value));
+    foreach (burst[index]) idle.push_back(burst[index]);
+
+    // every idle key ages out once; the kept key never does
+    forever begin
+      int missing;
+      drain_events();
+      missing = 0;
+      foreach (idle[index]) if (!aged_events.exists(idle[index])) missing++;
+      if (missing == 0 && cycle - sweep_start > 5 * 64 * 8) break;
+      if (cycle - sweep_start > 40000) begin
+        fail($sformatf("%0d idle keys not aged out", missing));
+        break;
+      end
+      wait_cycles(100);
+    end
+    foreach (aged_events[key]) begin
+      if (aged_events[key] != 1) fail($sformatf("key %0h aged out %0d times", key, aged_events[key]));
+    end
+    if (!key_vp.exists(kept)) fail("the key hit on one pipe of its LAG was removed");
+
+    // the other pipe of the LAG still holds the kept key, and the top would keep it
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'h0, unused);
+    begin
+      logic [1:0] ages [SLICES];
+      logic [SLICES-1:0] found;
+      for (int slice = 0; slice < SLICES; slice++) ages[slice] = AGE_FREE;
+      found = '0;
+      for (int slice = 0; slice < 2; slice++) copy_age(slice, kept, ages[slice], found[slice]);
+      if (found != 2'b11) fail($sformatf("kept key found in slices %b of its LAG", found));
+      if (ages[1] != age_step(AGE_FRESH) && ages[1] != age_step(age_step(AGE_FRESH)))
+        fail($sformatf("kept key's idle copy has age %0d", ages[1]));
+      if (aging_deletes(ages, found)) fail($sformatf("kept key's copies have ages %0d and %0d", ages[0], ages[1]));
+    end
+    for (int count = 0; count < 20; count++) ig_script[1].push_back(lookup_of(1, kept));
+    ig_on[1] = 1;
+
+    // an aged key is learned again with another VP
+    relearn.push_back(idle[0]);
+    learned_events.delete(idle[0]);
+    ig_script[1].push_back(lookup_of(1, idle[0]));
+    wait_learned(relearn, 4000);
+    wait_cycles(50);
+    finish_test();
+  endtask
+
+  // registers, commands, error responses, events and interrupt
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [41:0] read_data;
+    int result;
+    int key;
+    int wrong [$];
+    int bank;
+    int index;
+    int found;
+    int value;
+    int learn_sent;
+    int busy_key;
+    power_up();
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 32'h1, "CONTROL");
+    expect_register(REG_STATUS, 32'h9, "STATUS");
+    expect_register(REG_FREE_COUNT, 32'h0, "FREE_COUNT");
+    expect_register(REG_EVENT_COUNT, 32'h0, "EVENT_COUNT");
+    reg_read(REG_EVENT_HEAD0, data);
+    if (data[31]) fail("EVENT_HEAD0 valid with an empty queue");
+    for (logic [15:0] address = REG_COUNT_DUPLICATE; address <= REG_COUNT_LEARNED; address += 4) begin
+      expect_register(address, 32'h0, $sformatf("counter at %0h", address));
+    end
+    expect_register(REG_LAG_MASK, 32'h0, "LAG_MASK 0");
+    expect_register(REG_LAG_MASK + 16'd508, 32'h0, "LAG_MASK 127");
+
+    // error responses, with no effect
+    expect_error(0, REG_ID, 3'd0);
+    expect_error(0, REG_ID, 3'd1);
+    expect_error(0, REG_ID, 3'd3);
+    expect_error(1, REG_CONTROL, 3'd0);
+    expect_error(1, REG_CONTROL, 3'd1);
+    expect_error(0, 16'h0006, 3'd2);
+    expect_error(1, 16'h0005, 3'd2);
+    expect_error(1, 16'h0402, 3'd2);
+    expect_error(0, 16'h003C, 3'd2);
+    expect_error(0, 16'h0058, 3'd2);
+    expect_error(0, 16'h0100, 3'd2);
+    expect_error(0, 16'h03FC, 3'd2);
+    expect_error(0, 16'h0600, 3'd2);
+    expect_error(0, 16'hFFFC, 3'd2);
+    expect_error(1, 16'h003C, 3'd2);
+    expect_error(1, 16'h0600, 3'd2);
+    expect_error(1, REG_ID, 3'd2);
+    expect_error(1, REG_STATUS, 3'd2);
+    expect_error(1, REG_FREE_COUNT, 3'd2);
+    expect_error(1, REG_EVENT_COUNT, 3'd2);
+    expect_error(1, REG_EVENT_HEAD0, 3'd2);
+    expect_error(1, REG_EVENT_HEAD1, 3'd2);
+    expect_error(1, REG_COMMAND_STATUS, 3'd2);
+    expect_error(1, REG_COMMAND_DATA0, 3'd2);
+    expect_error(1, REG_COMMAND_DATA1, 3'd2);
+    expect_error(1, REG_COUNT_DUPLICATE, 3'd2);
+    expect_error(1, REG_COUNT_LEARNED, 3'd2);
+    expect_register(REG_CONTROL, 32'h1, "CONTROL after refused writes");
+    expect_register(REG_LAG_MASK, 32'h0, "LAG_MASK 0 after a refused write");
+
+    // read and write registers
+    reg_write(REG_CONTROL, 32'h3);
+    expect_register(REG_CONTROL, 32'h3, "CONTROL");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_COMMAND_ARG0, 32'hDEAD_BEEF);
+    expect_register(REG_COMMAND_ARG0, 32'hDEAD_BEEF, "COMMAND_ARG0");
+    reg_write(REG_COMMAND_ARG1, 32'h0000_BEEF);
+    expect_register(REG_COMMAND_ARG1, 32'h0000_BEEF, "COMMAND_ARG1");
+    reg_write(REG_LAG_MASK + 16'd20, 32'hA5);
+    expect_register(REG_LAG_MASK + 16'd20, 32'hA5, "LAG_MASK 5");
+    reg_write(REG_LAG_MASK + 16'd508, 32'h3C);
+    expect_register(REG_LAG_MASK + 16'd508, 32'h3C, "LAG_MASK 127");
+    reg_write(REG_LAG_MASK + 16'd508, 32'h0);
+
+    // free list to full, then a refused push
+    push_vps(FREE_LIST_DEPTH);
+    expect_register(REG_FREE_COUNT, 32'(FREE_LIST_DEPTH), "FREE_COUNT when full");
+    expect_register(REG_STATUS, 32'h11, "STATUS with a full free list");
+    expect_error(1, REG_FREE_PUSH, 3'd2);
+    expect_register(REG_FREE_COUNT, 32'(FREE_LIST_DEPTH), "FREE_COUNT after a refused push");
+
+    // table commands
+    standard_configuration();
+    key = fresh_key(12);
+    for (int slice = 0; slice < SLICES; slice++) open_lookup(slice, key, 12'h777);
+    command_ok(OP_INSTALL, 8'h00, 32'(key), 32'h777, read_data);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      close_lookup(slice, key, 12'h777);
+      void'(tables[slice].install(key, 12'h777, bank));
+    end
+    key_vp[key] = 12'h777;
+    key_slices[key] = 8'hFF;
+    vp_owner[12'h777] = key;
+    ig_script[0].push_back(lookup_of(0, key));
+    ig_script[5].push_back(lookup_of(5, key));
+    ig_on[0] = 1;
+    ig_on[5] = 1;
+    wait_cycles(20);
+
+    // where the install went: bank 0 on a tie, any slot
+    bank = tables[0].find(key, value);
+    if (bank != 0) fail($sformatf("model placed the key in bank %0d", bank));
+    index = int'(bucket_index0(key));
+    found = 0;
+    for (int slot = 0; slot < 3; slot++) begin
+      command_ok(OP_READ_INGRESS, 8'h01, 32'(ingress_address(0, index, slot)), 32'h0, read_data);
+      if (read_data == ingress_entry(key, 12'h777)) begin
+        found++;
+        command_ok(OP_READ_AGE, 8'h01, 32'(age_word(0, index) + 64 * (age_bit(index, slot) / 32)), 32'h0, read_data);
+        if (read_data[age_bit(index, slot) % 32 +: 2] != AGE_FRESH)
+          fail($sformatf("age of an installed entry is %0d", read_data[age_bit(index, slot) % 32 +: 2]));
+      end else if (read_data != '0) begin
+        fail($sformatf("slot %0d of bucket %0h reads %0h", slot, index, read_data));
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("installed entry found in %0d slots of bank 0 bucket %0h", found, index));
+      for (int slot = 0; slot < 3; slot++) begin
+        command_ok(OP_READ_INGRESS, 8'h01, 32'(ingress_address(1, int'(bucket_index1(key)), slot)), 32'h0, read_data);
+        $display("bank 1 bucket %0h slot %0d reads %0h", bucket_index1(key), slot, read_data);
+      end
+    end
+    ig_script[0].push_back(lookup_of(0, key));
+    ig_script[5].push_back(lookup_of(5, key));
+    wait_cycles(20);
+    read_counter(0, COUNTER_HITS, value);
+    if (value != hits_seen[0]) fail($sformatf("slice 0 counts %0d hits, the pipe gave %0d", value, hits_seen[0]));
+
+    // egress write and read back
+    command_ok(OP_EGRESS_WRITE, 8'hFF, egress_entry(key), 32'h777, read_data);
+    for (int slice = 0; slice < SLICES; slice++) close_binding(slice, 12'h777, egress_entry(key));
+    command_ok(OP_READ_EGRESS, 8'h80, 32'h777, 32'h0, read_data);
+    if (read_data != 42'(egress_entry(key))) fail($sformatf("READ_EGRESS reads %0h", read_data));
+    eg_flows[3].push_back(12'h777);
+    eg_flows[3].push_back(12'h778);
+    eg_on[3] = 1;
+    wait_cycles(100);
+    eg_on[3] = 0;
+
+    // command while busy: pipe 0 never leaves a slot idle, so its install waits
+    ig_flows[0].push_back(lookup_of(0, key));
+    ig_every_cycle[0] = 1;
+    ig_on[0] = 1;
+    wait_cycles(20);
+    busy_key = fresh_key(1);
+    no_learn[busy_key] = 1;
+    reg_write(REG_COMMAND_ARG0, 32'(busy_key));
+    reg_write(REG_COMMAND_ARG1, 32'h700);
+    reg_write(REG_COMMAND, {16'h0, 8'h00, 4'h0, OP_INSTALL});
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_COMMAND_BUSY]) fail("STATUS.command_busy low while an install waits");
+    reg_read(REG_COMMAND_STATUS, data);
+    if (!data[31]) fail("COMMAND_STATUS not busy while an install waits");
+    expect_error(1, REG_COMMAND, 3'd2);
+    ig_every_cycle[0] = 0;
+    ig_flows[0].delete();
+    begin
+      int polls;
+      polls = 0;
+      forever begin
+        reg_read(REG_COMMAND_STATUS, data);
+        if (!data[31]) break;
+        polls++;
+        if (polls > 500) begin
+          fail("install never finished after the pipe left idle slots");
+          break;
+        end
+      end
+    end
+    if (data[2:0] != RESULT_DONE) fail($sformatf("install ended with result %0d", data[2:0]));
+
+    // delete with learning off, then a second delete finds nothing
+    reg_write(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL with learning off");
+    learning_on = 0;
+    for (int slice = 0; slice < SLICES; slice++) open_lookup(slice, key, MISS);
+    command_ok(OP_DELETE, 8'h00, 32'(key), 32'h0, read_data);
+    for (int slice = 0; slice < SLICES; slice++) close_lookup(slice, key, MISS);
+    ig_script[0].push_back(lookup_of(0, key));
+    ig_script[5].push_back(lookup_of(5, key));
+    run_command(OP_DELETE, 8'h00, 32'(key), 32'h0, result, read_data);
+    if (result != RESULT_ABSENT) fail($sformatf("second DELETE ended with result %0d", result));
+    for (int slot = 0; slot < 3; slot++) begin
+      command_ok(OP_READ_INGRESS, 8'h01, 32'(ingress_address(0, index, slot)), 32'h0, read_data);
+      if (read_data[41]) fail($sformatf("slot %0d still valid after DELETE", slot));
+    end
+    command_ok(OP_READ_AGE, 8'h01, 32'(age_word(0, index)), 32'h0, read_data);
+    command_ok(OP_READ_AGE, 8'h01, 32'(age_word(0, index) + 64), 32'h0, read_data);
+    reg_write(REG_CONTROL, 32'h1);
+    learning_on = 1;
+    key_vp.delete(key);
+    key_slices.delete(key);
+    vp_owner.delete(12'h777);
+
+    // refused operations
+    run_command(4'hA, 8'h01, 32'h0, 32'h0, result, read_data);
+    if (result != RESULT_BAD_OPERATION) fail($sformatf("operation 10 ended with result %0d", result));
+    run_command(OP_READ_COUNTER, 8'h00, 32'h0, 32'h0, result, read_data);
+    if (result != RESULT_BAD_OPERATION) fail($sformatf("read with an empty mask ended with result %0d", result));
+
+    // events: a pop of an empty queue, then more WRONG_LAG events than the queue holds
+    reg_write(REG_EVENT_POP, 32'h0);
+    expect_register(REG_EVENT_COUNT, 32'h0, "EVENT_COUNT after a pop of an empty queue");
+    set_port(8'h04, 5, 1, 10);
+    read_counter(2, COUNTER_LEARN_SENT, learn_sent);
+    for (int count = 0; count < EVENT_DEPTH + 8; count++) begin
+      wrong.push_back(fresh_key(10));
+      no_learn[wrong[$]] = 1;
+      ig_script[2].push_back(lookup_of(2, wrong[$]));
+      repeat (7) ig_script[2].push_back(disabled_lookup());
+    end
+    ig_on[2] = 1;
+    event_drops_expected = 1;
+    wait_cycles(8 * (EVENT_DEPTH + 8) + 200);
+    read_counter(2, COUNTER_LEARN_SENT, value);
+    value = value - learn_sent;
+    if (value != EVENT_DEPTH + 8) fail($sformatf("slice 2 sent %0d learn requests for %0d new keys", value, EVENT_DEPTH + 8));
+    expect_register(REG_COUNT_WRONG_LAG, 32'(value), "COUNT_WRONG_LAG");
+    expect_register(REG_EVENT_COUNT, 32'(EVENT_DEPTH), "EVENT_COUNT when full");
+    expect_register(REG_COUNT_EVENT_DROP, 32'(value - EVENT_DEPTH), "COUNT_EVENT_DROP");
+    expect_register(REG_STATUS, 32'h15, "STATUS with events and a full free list");
+
+    // interrupt follows irq_enable and the queue
+    #(10 * fabric_period);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high while irq_enable is low");
+    reg_write(REG_CONTROL, 32'h3);
+    #(4 * fabric_period);
+    if (ahb_irq !== 1'b1) fail("ahb_irq low with irq_enable and queued events");
+    for (int count = 0; count < EVENT_DEPTH; count++) begin
+      logic [31:0] head0;
+      logic [31:0] head1;
+      event_t seen;
+      reg_read(REG_EVENT_HEAD0, head0);
+      reg_read(REG_EVENT_HEAD1, head1);
+      reg_write(REG_EVENT_POP, 32'h0);
+      seen = decode_event(head0, head1);
+      if (!seen.valid || seen.kind != EV_WRONG_LAG || seen.slice != 2 || seen.key != key_t'(wrong[count]))
+        fail($sformatf("event %0d: valid %0b type %0d slice %0d key %0h, expected WRONG_LAG of key %0h from slice 2",
+                       count, seen.valid, seen.kind, seen.slice, seen.key, wrong[count]));
+      events_seen.push_back(seen);
+    end
+    #(4 * fabric_period);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high with an empty queue");
+    reg_read(REG_EVENT_HEAD0, data);
+    if (data[31]) fail("EVENT_HEAD0 valid after the queue was emptied");
+    reg_write(REG_CONTROL, 32'h1);
+    finish_test();
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int keys [$];
+    logic [31:0] data;
+    bit error;
+    int polls;
+    int ig_before;
+    int eg_before;
+    bring_up(32);
+    for (int slice = 0; slice < SLICES; slice++) keys.push_back(fresh_key(slice + 1));
+    keys.push_back(fresh_key(12));
+    learn_keys(keys);
+    foreach (keys[index]) add_flow(keys[index]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_flows[slice].push_back(disabled_lookup());
+      foreach (keys[index]) if (key_vp.exists(keys[index])) eg_flows[slice].push_back(key_vp[keys[index]]);
+      ig_on[slice] = 1;
+      eg_on[slice] = 1;
+    end
+    for (int slice = 0; slice < SLICES; slice++) eg_flows[slice].push_back(4000 + slice);
+    wait_cycles(300);
+
+    // an AHB read cut by the core reset ends with ERROR
+    @(negedge fabric_clk);
+    fork
+      begin
+        ahb_transfer(0, REG_COUNT_LEARNED, 32'h0, 3'd2, data, error);
+        if (!error) fail("AHB read cut by the core reset answered OKAY");
+      end
+      begin
+        @(posedge fabric_clk);
+        assert_core_reset();
+      end
+    join
+    expect_register(REG_ID, ID_VALUE, "ID during the core reset");
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_CORE_IN_RESET]) break;
+      polls++;
+      if (polls > 20) begin
+        fail("STATUS.core_in_reset never rose");
+        break;
+      end
+    end
+    expect_error(0, REG_CONTROL, 3'd2);
+    expect_error(1, REG_FREE_PUSH, 3'd2);
+    expect_error(0, REG_LAG_MASK + 16'd4, 3'd2);
+    wait_cycles(50);
+
+    // requests on the 3rd edge give no result, those from the 4th do
+    ig_before = ig_results;
+    eg_before = eg_results;
+    release_core_reset();
+    wait_cycles(12);
+    if (last_ig_accept[0] < accept_from) fail("bench: no lookup accepted after the core reset");
+    polls = 0;
+    forever begin
+      ahb_transfer(0, REG_CONTROL, 32'h0, 3'd2, data, error);
+      if (!error) break;
+      polls++;
+      if (polls > 40) begin
+        fail("CONTROL still answers ERROR long after the core reset");
+        break;
+      end
+    end
+    if (data != 32'h1) fail($sformatf("CONTROL reads %0h after the core reset", data));
+    if (ig_results == ig_before || eg_results == eg_before) fail("no results after the core reset");
+    wait_ready();
+    stop_traffic();
+    expect_register(REG_FREE_COUNT, 32'h0, "FREE_COUNT after the core reset");
+    expect_register(REG_EVENT_COUNT, 32'h0, "EVENT_COUNT after the core reset");
+    expect_register(REG_LAG_MASK + 16'd48, 32'h0, "LAG_MASK 12 after the core reset");
+
+    // then normal operation
+    standard_configuration();
+    push_vps(32);
+    keys.delete();
+    for (int slice = 0; slice < SLICES; slice++) keys.push_back(fresh_key(slice + 1));
+    learn_keys(keys);
+    foreach (keys[index]) add_flow(keys[index]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (keys[index]) if (key_vp.exists(keys[index])) eg_flows[slice].push_back(key_vp[keys[index]]);
+      ig_on[slice] = 1;
+      eg_on[slice] = 1;
+    end
+    wait_cycles(300);
+    finish_test();
+  endtask
+
+  // fabric reset alone in mid-traffic
+  task automatic test_fabric_reset();
+    int keys [$];
+    int late [$];
+    logic [31:0] data;
+    bit error;
+    longint core_count;
+    bring_up(32);
+    for (int slice = 0; slice < SLICES; slice++) keys.push_back(fresh_key(slice + 1));
+    keys.push_back(fresh_key(10));
+    learn_keys(keys);
+    foreach (keys[index]) add_flow(keys[index]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_flows[slice].push_back(disabled_lookup());
+      foreach (keys[index]) if (key_vp.exists(keys[index])) eg_flows[slice].push_back(key_vp[keys[index]]);
+      ig_on[slice] = 1;
+      eg_on[slice] = 1;
+    end
+    reg_write(REG_CONTROL, 32'h3);
+    wait_cycles(200);
+
+    // learning goes on while the AHB side is in reset
+    @(negedge fabric_clk);
+    #(0.7);
+    fabric_rst_n = 1'b0;
+    core_count = ig_results;
+    late.push_back(fresh_key(4));
+    ig_script[3].push_back(lookup_of(3, late[0]));
+    wait_cycles(400);
+    if (ig_results == core_count) fail("no lookups during the fabric reset");
+
+    // address phase on the 3rd rising edge after the release
+    @(negedge fabric_clk);
+    #(1.1);
+    fabric_rst_n = 1'b1;
+    @(negedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_transfer(0, REG_ID, 32'h0, 3'd2, data, error);
+    if (ahb_waited) fail("AHB not ready at the 3rd edge after the fabric reset");
+    if (error || data != ID_VALUE) fail($sformatf("first AHB read after the fabric reset: error %0b data %0h", error, data));
+    expect_register(REG_CONTROL, 32'h3, "CONTROL after the fabric reset");
+    expect_register(REG_LAG_MASK + 16'd40, 32'h3, "LAG_MASK 10 after the fabric reset");
+    wait_learned(late, 2000);
+    check_free_count();
+    #(4 * fabric_period);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high with an empty queue");
+    reg_write(REG_CONTROL, 32'h1);
+    wait_cycles(200);
+    finish_test();
+  endtask
+
+  // full buckets, empty free list, wrong LAG mask
+  task automatic test_errors();
+    int key;
+    int collided [$];
+    int one [$];
+    int value;
+    int vp;
+    logic [31:0] data;
+    logic [41:0] read_data;
+    int found [2];
+    power_up();
+    standard_configuration();
+
+    // empty free list: the request is dropped and counted
+    expect_register(REG_STATUS, 32'h9, "STATUS with an empty free list");
+    key = fresh_key(1);
+    ig_script[0].push_back(lookup_of(0, key));
+    ig_on[0] = 1;
+    wait_cycles(600);
+    expect_register(REG_COUNT_NO_VP, 32'h1, "COUNT_NO_VP");
+    expect_register(REG_EVENT_COUNT, 32'h0, "EVENT_COUNT after a drop");
+    push_vps(1);
+    ig_script[0].push_back(lookup_of(0, key));
+    one.push_back(key);
+    wait_learned(one, 2000);
+    push_vps(FREE_LIST_DEPTH - 1);
+
+    // seven keys of one slice that share both buckets
+    key = fresh_key(4);
+    collided.push_back(key);
+    for (int delta = 1; delta < (1 << 22) && collided.size() < 7; delta++) begin
+      int candidate;
+      candidate = key ^ delta;
+      if (bucket_index0(candidate) == bucket_index0(key) && bucket_index1(candidate) == bucket_index1(key))
+        collided.push_back(candidate);
+    end
+    if (collided.size() != 7) fail("bench: no seven keys share both buckets");
+    for (int count = 0; count < 6; count++) begin
+      one.delete();
+      one.push_back(collided[count]);
+      ig_script[3].push_back(lookup_of(3, collided[count]));
+      ig_on[3] = 1;
+      wait_learned(one, 2000);
+    end
+
+    // placement alternates, bank 0 on a tie
+    found[0] = 0;
+    found[1] = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        int index;
+        index = bank == 0 ? int'(bucket_index0(key)) : int'(bucket_index1(key));
+        command_ok(OP_READ_INGRESS, 8'h08, 32'(ingress_address(bank, index, slot)), 32'h0, read_data);
+        for (int count = 0; count < 6; count++) begin
+          if (read_data == ingress_entry(collided[count], key_vp[collided[count]])) begin
+            int model_bank;
+            found[bank]++;
+            model_bank = tables[3].find(collided[count], value);
+            if (model_bank != bank) fail($sformatf("key %0h in bank %0d, the model has bank %0d", collided[count], bank, model_bank));
+          end
+        end
+      end
+    end
+    if (found[0] != 3 || found[1] != 3) fail($sformatf("full buckets hold %0d and %0d of the six keys", found[0], found[1]));
+
+    // the seventh fails, and its VP stays off the free list
+    drain_events();
+    reg_read(REG_FREE_COUNT, data);
+    no_learn[collided[6]] = 1;
+    ig_script[3].push_back(lookup_of(3, collided[6]));
+    wait_cycles(400);
+    drain_events();
+    if (event_totals[EV_INSTALL_FAILED] != 1) begin
+      fail($sformatf("%0d INSTALL_FAILED events for a key with full buckets", event_totals[EV_INSTALL_FAILED]));
+    end else begin
+      event_t failed;
+      failed = events_seen[$];
+      if (failed.kind != EV_INSTALL_FAILED || failed.key != key_t'(collided[6]) || failed.slice != 3 || failed.bound)
+        fail($sformatf("INSTALL_FAILED: key %0h slice %0d bound %0b", failed.key, failed.slice, failed.bound));
+    end
+    expect_register(REG_FREE_COUNT, data - 1, "FREE_COUNT after a failed install");
+
+    // wrong LAG mask: slice 5 is outside LAG 10
+    set_port(8'h20, 7, 1, 10);
+    key = fresh_key(10);
+    no_learn[key] = 1;
+    ig_script[5].push_back(lookup_of(5, key));
+    ig_on[5] = 1;
+    wait_cycles(200);
+    drain_events();
+    if (event_totals[EV_WRONG_LAG] != 1) fail($sformatf("%0d WRONG_LAG events", event_totals[EV_WRONG_LAG]));
+    else if (events_seen[$].key != key_t'(key) || events_seen[$].slice != 5) fail("WRONG_LAG event with the wrong key or slice");
+    expect_register(REG_COUNT_WRONG_LAG, 32'h1, "COUNT_WRONG_LAG");
+    finish_test();
+  endtask
+
+  // egress words, writes under bindings, and a pipe that breaks the 15-in-16 rule
+  task automatic test_egress();
+    logic [41:0] read_data;
+    logic [31:0] entries [4];
+    logic [31:0] entry;
+    bring_up(0);
+
+    // four VPs of one word in turn, then read back from two slices
+    for (int lane = 0; lane < 4; lane++) begin
+      entries[lane] = egress_entry(fresh_key(20 + lane));
+      command_ok(OP_EGRESS_WRITE, 8'hFF, entries[lane], 32'h200 + lane, read_data);
+      for (int slice = 0; slice < SLICES; slice++) close_binding(slice, 12'h200 + lane, entries[lane]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      command_ok(OP_READ_EGRESS, 8'h01, 32'h200 + lane, 32'h0, read_data);
+      if (read_data != 42'(entries[lane])) fail($sformatf("VP %0h reads %0h, expected %0h", 12'h200 + lane, read_data, entries[lane]));
+      command_ok(OP_READ_EGRESS, 8'h80, 32'h200 + lane, 32'h0, read_data);
+      if (read_data != 42'(entries[lane])) fail($sformatf("slice 7 VP %0h reads %0h", 12'h200 + lane, read_data));
+    end
+    entries[1] = egress_entry(fresh_key(30));
+    command_ok(OP_EGRESS_WRITE, 8'hFF, entries[1], 32'h201, read_data);
+    for (int slice = 0; slice < SLICES; slice++) close_binding(slice, 12'h201, entries[1]);
+    for (int lane = 0; lane < 4; lane++) begin
+      command_ok(OP_READ_EGRESS, 8'h10, 32'h200 + lane, 32'h0, read_data);
+      if (read_data != 42'(entries[lane])) fail($sformatf("after a rewrite VP %0h reads %0h", 12'h200 + lane, read_data));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < 4; lane++) eg_flows[slice].push_back(12'h200 + lane);
+      eg_flows[slice].push_back(12'hFFF);
+      eg_on[slice] = 1;
+    end
+    wait_cycles(200);
+
+    // writes of a VP that is bound at line rate
+    for (int slice = 0; slice < SLICES; slice++) begin
+      eg_flows[slice].delete();
+      eg_flows[slice].push_back(12'h300);
+      eg_flows[slice].push_back(12'h301);
+    end
+    for (int round = 0; round < 3; round++) begin
+      entry = egress_entry(fresh_key(40 + round));
+      for (int slice = 0; slice < SLICES; slice++) open_binding(slice, 12'h300, entry);
+      command_ok(OP_EGRESS_WRITE, 8'hFF, entry, 32'h300, read_data);
+      for (int slice = 0; slice < SLICES; slice++) close_binding(slice, 12'h300, entry);
+      wait_cycles(30);
+    end
+
+    // pipe 6 sends in every cycle on both sides while its VP is written
+    for (int slice = 0; slice < SLICES; slice++) eg_flows[slice].push_back(12'h202);
+    ig_flows[6].push_back(disabled_lookup());
+    ig_on[6] = 1;
+    ig_every_cycle[6] = 1;
+    eg_every_cycle[6] = 1;
+    wait_cycles(50);
+    entry = egress_entry(fresh_key(50));
+    for (int slice = 0; slice < SLICES; slice++) open_binding(slice, 12'h202, entry);
+    command_ok(OP_EGRESS_WRITE, 8'hFF, entry, 32'h202, read_data);
+    for (int slice = 0; slice < SLICES; slice++) close_binding(slice, 12'h202, entry);
+    wait_cycles(300);
+    ig_every_cycle[6] = 0;
+    eg_every_cycle[6] = 0;
+    wait_cycles(100);
+    command_ok(OP_READ_EGRESS, 8'h40, 32'h202, 32'h0, read_data);
+    if (read_data != 42'(entry)) fail($sformatf("slice 6 VP 202 reads %0h after the busy period", read_data));
+    command_ok(OP_READ_EGRESS, 8'h40, 32'h203, 32'h0, read_data);
+    if (read_data != 42'(entries[3])) fail($sformatf("slice 6 VP 203 reads %0h after the busy period", read_data));
+    finish_test();
+  endtask
+
+  // a key at line rate on every pipe of its LAG across its install, and software install and delete
+  task automatic test_line_rate();
+    int keys [$];
+    int key;
+    logic [41:0] read_data;
+    bring_up(FREE_LIST_DEPTH);
+    for (int count = 0; count < 3; count++) keys.push_back(fresh_key(12));
+    keys.push_back(fresh_key(10));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_on[slice] = 1;
+    end
+    foreach (keys[index]) add_flow(keys[index]);
+    wait_learned(keys, 4000);
+    wait_cycles(200);
+
+    // software install and delete under line-rate lookups
+    reg_write(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL with learning off");
+    learning_on = 0;
+    key = fresh_key(10);
+    add_flow(key);
+    wait_cycles(50);
+    for (int slice = 0; slice < 2; slice++) open_lookup(slice, key, 12'h555);
+    command_ok(OP_INSTALL, 8'h00, 32'(key), 32'h555, read_data);
+    for (int slice = 0; slice < 2; slice++) close_lookup(slice, key, 12'h555);
+    wait_cycles(100);
+    for (int slice = 0; slice < 2; slice++) open_lookup(slice, key, MISS);
+    command_ok(OP_DELETE, 8'h00, 32'(key), 32'h0, read_data);
+    for (int slice = 0; slice < 2; slice++) close_lookup(slice, key, MISS);
+    wait_cycles(100);
+    reg_write(REG_CONTROL, 32'h1);
+    learning_on = 1;
+    finish_test();
+  endtask
+
+  // more new keys than the slice's queue and credits hold, while commands run
+  task automatic test_credits();
+    int keys [$];
+    int value;
+    int learned;
+    logic [41:0] read_data;
+    longint start;
+    bring_up(FREE_LIST_DEPTH);
+    for (int count = 0; count < 3 * (PENDING_DEPTH + LEARN_CREDITS); count++) begin
+      keys.push_back(fresh_key(4));
+      ig_flows[3].push_back(lookup_of(3, keys[$]));
+    end
+    ig_on[3] = 1;
+    start = cycle;
+    forever begin
+      command_ok(OP_READ_COUNTER, 8'h08, 32'(COUNTER_LEARN_SENT), 32'h0, read_data);
+      command_ok(OP_READ_INGRESS, 8'h08, 32'($urandom_range(0, 2047)), 32'h0, read_data);
+      set_port(8'h08, 50, 0, 0);
+      command_ok(OP_SET_SWEEP, 8'h08, 32'h0, 32'h0, read_data);
+      drain_events();
+      learned = 0;
+      foreach (keys[index]) if (key_vp.exists(keys[index])) learned++;
+      if (learned == keys.size()) break;
+      if (cycle - start > 20000) begin
+        fail($sformatf("learning stalled: %0d of %0d keys learned", learned, keys.size()));
+        break;
+      end
+    end
+    wait_cycles(200);
+    finish_learn_checks();
+    finish_test();
+  endtask
+
+  // a key held in part of its LAG misses in a slice added to the mask
+  task automatic test_partial_lag();
+    int key;
+    int one [$];
+    int vp;
+    logic [31:0] free_before;
+    bring_up(16);
+    set_lag_mask(20, 8'h10);
+    set_port(8'h30, 3, 1, 20);
+    key = fresh_key(20);
+    one.push_back(key);
+    ig_flows[4].push_back(lookup_of(4, key));
+    ig_on[4] = 1;
+    wait_learned(one, 2000);
+    vp = key_vp[key];
+    wait_cycles(100);
+    drain_events();
+    reg_read(REG_FREE_COUNT, free_before);
+
+    set_lag_mask(20, 8'h30);
+    ig_flows[5].push_back(lookup_of(5, key));
+    ig_on[5] = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      eg_flows[slice].push_back(vp);
+      eg_on[slice] = 1;
+    end
+    begin
+      longint start;
+      start = cycle;
+      forever begin
+        wait_cycles(50);
+        drain_events();
+        if (key_slices[key][5]) break;
+        if (cycle - start > 4000) begin
+          fail("key never installed in the slice added to its LAG");
+          break;
+        end
+      end
+    end
+    if (event_totals[EV_LEARNED] != 2) fail($sformatf("%0d LEARNED events, expected 2", event_totals[EV_LEARNED]));
+    else if (!events_seen[$].bound || events_seen[$].slice != 5 || events_seen[$].vp != vp)
+      fail($sformatf("second LEARNED: bound %0b slice %0d VP %0h, expected bound from slice 5 with VP %0h",
+                     events_seen[$].bound, events_seen[$].slice, events_seen[$].vp, vp));
+    expect_register(REG_FREE_COUNT, free_before, "FREE_COUNT after a reused VP");
+    wait_cycles(200);
+    finish_test();
+  endtask
+
+  // watchdog
+  initial begin
+    #(60000.0 * core_period);
+    $display("MISMATCH: watchdog after %0d cycles in test %s", cycle, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("failures=%d", failure_limit)) $display("stopping after %0d mismatches", failure_limit);
+    power_up_defaults();
+    if (!(test_name inside {"workload", "learn", "aging", "registers", "core_reset", "fabric_reset", "errors", "egress",
+                            "line_rate", "credits", "partial_lag"})) begin
+      $display("MISMATCH: unknown test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // one process for each run
+  initial if (test_selected("workload")) test_workload();
+
+  initial if (test_selected("learn")) test_learn();
+
+  initial if (test_selected("aging")) test_aging();
+
+  initial if (test_selected("registers")) test_registers();
+
+  initial if (test_selected("core_reset")) test_core_reset();
+
+  initial if (test_selected("fabric_reset")) test_fabric_reset();
+
+  initial if (test_selected("errors")) test_errors();
+
+  initial if (test_selected("egress")) test_egress();
+
+  initial if (test_selected("line_rate")) test_line_rate();
+
+  initial if (test_selected("credits")) test_credits();
+
+  initial if (test_selected("partial_lag")) test_partial_lag();
+
+  function automatic bit test_selected(input string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen)) chosen = "workload";
+    return chosen == name;
+  endfunction
+
+  function automatic void power_up_defaults();
+    for (int pipe = 0; pipe < SLICES; pipe++) begin
+      ig_on[pipe] = 0;
+      eg_on[pipe] = 0;
+      ig_every_cycle[pipe] = 0;
+      eg_every_cycle[pipe] = 0;
+      ig_next_tag[pipe] = 8'(pipe * 32);
+      ig_window_count[pipe] = 0;
+      eg_window_count[pipe] = 0;
+      hits_seen[pipe] = 0;
+      last_ig_accept[pipe] = 0;
+    end
+    for (int kind = 0; kind < 8; kind++) event_totals[kind] = 0;
+  endfunction
+
+endmodule
