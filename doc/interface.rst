@@ -845,4 +845,4 @@ Requests that meet
    * - ``FREE_PUSH`` and a learn taking a VP in one cycle
      - both happen; the list is first in, first out
    * - ``EVENT_POP`` and a new event in one cycle
-     - both happen
+     - both happen, except on a full queue, where the new event is lost and counted

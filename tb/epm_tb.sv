@@ -598,6 +598,10 @@ module epm_tb;
       bit response;
       bit first_error;
       wait (ahb_busy);
+
+      // A caller may start on a core edge while fabric_clk is high, and an address phase
+      // driven then would end before any rising edge samples it.
+      if (fabric_clk !== 1'b0) @(negedge fabric_clk);
       waits = 0;
       ahb_waited = 0;
       while (ahb_hreadyout !== 1'b1) begin
@@ -1913,6 +1917,9 @@ module epm_tb;
     command_ok(OP_DELETE, 8'h00, 32'(key), 32'h0, read_data);
     for (int slice = 0; slice < 2; slice++) close_lookup(slice, key, MISS);
     wait_cycles(100);
+
+    // The deleted key still misses on the pipes, so stop them before learning is back on.
+    stop_traffic();
     reg_write(REG_CONTROL, 32'h1);
     learning_on = 1;
     finish_test();
