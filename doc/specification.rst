@@ -92,6 +92,7 @@ For an operation whose compare is in I5 at cycle e the steps are these.
 #. It writes the age through the mask in a cycle without a hit's age write, and then the whole merged word in a later idle slot, to the bank that changes.
 #. Two cycles after the word write the operation retires: the answer is queued for the upstream channel and ``crd_ig`` pulses.
    An operation that writes no word retires after its decision, or after its age write for ``SET_OLD``.
+   A hit on the slot while the engine waits to write its age wins: the engine drops that age write, so a fresh age is never set back to old.
 
 Because one operation at a time is carried out, a read always follows the previous write, and no merge of several updates into one word is needed.
 The 256x128 macros have no write mask, so every update writes the whole word.

@@ -217,8 +217,13 @@ module epm_ig_engine
 
   // sequence
   logic decide_write_age;
+  logic age_write_dropped;
 
   assign decide_write_age = will_place | will_remove | will_set_old;
+
+  // A hit on the slot after a SET_OLD decision is newer, so the engine drops its write of the
+  // old age and the hit's fresh age stays. The hit's own write holds off the engine in that cycle.
+  assign age_write_dropped = (head_op == OP_SET_OLD) & hit_on_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,6 +281,8 @@ module epm_ig_engine
             end else begin
               state <= S_RETIRE;
             end
+          end else if (age_write_dropped) begin
+            state <= S_RETIRE;
           end
         end
         S_WORD_WRITE: begin
