@@ -38,9 +38,13 @@ module epm_eg_channel
   end
 
   // update word, one lane replaced
+  // Each lane is selected by a constant part-select, because a shifted variable part-select
+  // on the left comes back from Yosys as a negative offset that Verilator reads as unknown.
   always_comb begin
     merged_word = read_data[merge_macro];
-    merged_word[EG_ENTRY_W*merge_lane +: EG_ENTRY_W] = merge_entry;
+    for (int position = 0; position < 4; position++) begin
+      if (merge_lane == 2'(position)) merged_word[EG_ENTRY_W*position +: EG_ENTRY_W] = merge_entry;
+    end
   end
 
   epm_clock_gate u_update_gate (

@@ -210,9 +210,13 @@ module epm_ig_engine
 
   assign new_entry = will_place ? {1'b1, op_key, op_vp} : '0;
 
+  // Each slot is selected by a constant part-select, because a shifted variable part-select
+  // on the left comes back from Yosys as a negative offset that Verilator reads as unknown.
   always_comb begin
     merged_word = word;
-    merged_word[target_slot*ENTRY_W +: ENTRY_W] = new_entry;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (target_slot == 2'(slot)) merged_word[slot*ENTRY_W +: ENTRY_W] = new_entry;
+    end
   end
 
   // sequence
