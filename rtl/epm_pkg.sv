@@ -12,7 +12,7 @@ package epm_pkg;
 
   // scan chains, fixed from the first synthesis
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_CORE_SCAN_CHAINS = 12;
+  localparam int TOP_CORE_SCAN_CHAINS = 20;
   localparam int TOP_FABRIC_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 

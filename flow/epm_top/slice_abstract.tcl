@@ -1,0 +1,105 @@
+source flow/lib/platform.tcl
+
+read_db $::env(SLICE_DB)
+set block [ord::get_db_block]
+set views build/epm_slice_views
+file mkdir $views
+
+write_abstract_lef -bloat_occupied_layers $views/epm_slice.full.lef
+
+# reserved M6 tracks
+# Every third M6 track from the slice's origin (y = 0.016 + 0.192 k) belongs to the top.
+# The bloated M6 obstruction is cut into bands between those tracks. Each band stops one
+# spacing (0.032 um) short of a reserved wire, so the two tracks between stay covered.
+set die [$block getDieArea]
+set width [expr {[$die xMax] / 1000.0}]
+set height [expr {[$die yMax] / 1000.0}]
+set bands {}
+for {set track 0.016} {$track < $height} {set track [expr {$track + 0.192}]} {
+  lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$track + 0.048}] $width [expr {min($track + 0.144, $height)}]]
+}
+set open_tracks [expr {int(($height - 0.016) / 0.192) + 1}]
+
+# supply pins
+# The slice's supply pins are its straps on the highest supply layer, so the shapes
+# below it (rails, lower straps, vias) are left out of the pins.
+set supply_level 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $supply_level} {
+      set supply_level [[$box getTechLayer] getRoutingLevel]
+      set supply_layer [[$box getTechLayer] getName]
+    }
+  }
+}
+puts "supply pins on $supply_layer"
+
+set input [open $views/epm_slice.full.lef r]
+set lines [split [read $input] \n]
+close $input
+set output {}
+set section ""
+set layer ""
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  set first [lindex $words 0]
+  if {$first eq "PIN"} {
+    set section [expr {[lindex $words 1] in {VDD VSS} ? "supply" : "pin"}]
+  } elseif {$first eq "OBS"} {
+    set section obstruction
+  } elseif {$first eq "END" && $section ne "" && [lindex $words 1] ne ""} {
+    set section ""
+  }
+  if {$first eq "LAYER"} {
+    set layer [lindex $words 1]
+  }
+  if {$section eq "supply" && ($first eq "VIA" || ($first in {LAYER RECT} && $layer ne $supply_layer))} {
+    continue
+  }
+  if {$section eq "obstruction" && $layer eq "M6" && $first eq "RECT"} {
+    lappend output {*}$bands
+    continue
+  }
+  lappend output $line
+}
+set channel [open $views/epm_slice.lef w]
+puts -nonewline $channel [join $output \n]
+close $channel
+file delete $views/epm_slice.full.lef
+puts "abstract: $open_tracks M6 tracks left open over a slice of $width x $height um"
+
+# pin order, by edge and along it
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    if {$x <= 0.5} {
+      lappend pins [list west $y [$box getTechLayer] [$bterm getName] $x]
+    } elseif {$x >= $width - 0.5} {
+      lappend pins [list east $y [$box getTechLayer] [$bterm getName] $x]
+    } elseif {$y <= 0.5} {
+      lappend pins [list south $x [$box getTechLayer] [$bterm getName] $y]
+    } else {
+      lappend pins [list north $x [$box getTechLayer] [$bterm getName] $y]
+    }
+  }
+}
+set channel [open $views/epm_slice.pins w]
+puts $channel "# edge layer x y pin"
+foreach edge {west south north east} {
+  foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+    lassign $pin side along layer name across
+    if {$edge in {west east}} {
+      set xy [list $across $along]
+    } else {
+      set xy [list $along $across]
+    }
+    puts $channel [format "%-5s %-3s %8.3f %8.3f %s" $edge [$layer getName] {*}$xy $name]
+  }
+}
+close $channel

@@ -1,0 +1,72 @@
+TOP := build/epm_top
+VIEWS := build/epm_slice_views
+TOP_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
+
+# The slice's preliminary views come from its placed database.
+SLICE_DB ?= $(SLICE)/5_detail_place.odb
+export SLICE_DB
+
+.PHONY: top-synth top-floorplan top-place top-picture top-clock-plan slice-views early-top
+
+.PRECIOUS: $(TOP)/%.inputs
+$(TOP)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(VIEWS)/%.inputs
+$(VIEWS)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# slice views: abstract with the M6 reservation open, pin order, and one timing model a corner
+slice-views: $(VIEWS)/epm_slice.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_TT.lib $(VIEWS)/epm_slice_FF.lib
+$(VIEWS)/abstract.inputs: $(SLICE_DB) flow/lib/platform.tcl flow/epm_top/slice_abstract.tcl
+$(VIEWS)/epm_slice.lef: $(VIEWS)/abstract.inputs
+	$(TOP_OPENROAD) flow/epm_top/slice_abstract.tcl > $(VIEWS)/abstract.log
+	@grep -E '^(supply pins|abstract)' $(VIEWS)/abstract.log
+
+$(VIEWS)/timing.inputs: $(SLICE_DB) $(LIBRARY) flow/epm_top/slice_timing_model.tcl flow/epm_top/slice_views.sdc
+$(VIEWS)/epm_slice_%.lib: $(VIEWS)/timing.inputs
+	CORNER=$* $(TOP_OPENROAD) flow/epm_top/slice_timing_model.tcl > $(VIEWS)/timing_$*.log
+
+# top: synthesis around the slices
+top-synth: $(TOP)/1_synth.v
+$(TOP)/1_synth.inputs: $(RTL_FILES) flow/lib/platform.tcl flow/epm_top/synth.tcl
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	$(YOSYS) $(TOP)/1_synth.log -c flow/epm_top/synth.tcl
+	@grep -E '^ +[0-9]+ .* cells$$' $(TOP)/1_synth_cells.txt
+
+# top: floorplan and power grid
+top-floorplan: $(TOP)/3_power_grid.odb
+$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(VIEWS)/epm_slice.lef $(VIEWS)/epm_slice_SS.lib $(LIBRARY) flow/epm_top/floorplan.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
+	$(TOP_OPENROAD) flow/epm_top/floorplan.tcl > $(TOP)/2_floorplan.log
+	@grep -E '^die' $(TOP)/2_floorplan.log
+
+$(TOP)/3_power_grid.inputs: $(TOP)/2_floorplan.odb flow/lib/platform.tcl flow/epm_top/power_grid.tcl
+$(TOP)/3_power_grid.odb: $(TOP)/3_power_grid.inputs
+	$(TOP_OPENROAD) flow/epm_top/power_grid.tcl > $(TOP)/3_power_grid.log
+
+# top: placement of the strip, port buffers and repeaters
+top-place: $(TOP)/4_place.odb top-picture
+$(TOP)/4_place.inputs: $(TOP)/3_power_grid.odb $(VIEWS)/epm_slice_SS.lib $(LIBRARY) flow/epm_top/place.tcl constraints/epm_top.sdc
+$(TOP)/4_place.odb: $(TOP)/4_place.inputs
+	$(TOP_OPENROAD) flow/epm_top/place.tcl > $(TOP)/4_place.log
+	@grep -E '^(repeaters|worst slack|tns|top cells)' $(TOP)/4_place.log
+
+top-picture: $(TOP)/4_place.png
+$(TOP)/4_place.png: $(TOP)/4_place.odb flow/epm_top/picture.py
+	klayout -zz -rd stage_name=4_place -r flow/epm_top/picture.py
+
+# top: core_clk trunk for the clock stage
+top-clock-plan: $(TOP)/5_clock_trunk.odb
+$(TOP)/5_clock_trunk.inputs: $(TOP)/4_place.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_top/clock_trunk.tcl constraints/epm_top.sdc
+$(TOP)/5_clock_trunk.odb: $(TOP)/5_clock_trunk.inputs
+	$(TOP_OPENROAD) flow/epm_top/clock_trunk.tcl > $(TOP)/5_clock_trunk.log
+	@grep -E '^(trunk|sink)' $(TOP)/5_clock_trunk.log
+
+early: early-top
+early-top: $(TOP)/4_place.odb
+	signoff run signoff/epm_top.toml --early $<
