@@ -224,6 +224,120 @@ Each entry holds the key, its LAG mask at entry, the VP, the step, the slices st
 The steps and their order are given in the interface document.
 An entry waits for the broadcast of each step's operation and then for every addressed slice's answer, matched by tag (the entry's index).
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is twice as tall as wide, and its first outline is 108 by 216 um.
+The seven macros take 8,661 um2 (six 16.72 by 84 um macros and one 8.36 by 28 um register file).
+At ``PENDING_DEPTH`` 8 the placed standard cells bring the utilization, counted as standard cells, taps and macros over the core, to 53% (run record "Slice placement and the pending depth").
+The outline for 52% on the routed slice is set from the routed cell area, with the width in steps of 4.32 um, which keeps the height on whole rows (0.27 um) and on whole triples of M6 tracks.
+
+The four egress macros stand along the north edge as two mirrored pairs.
+Macros 0 and 1 face each other across the west channel and macros 2 and 3 across the east one, since the macros have all their pins on one edge.
+The lane selects, the E3 registers and the update words stand in these channels, and the E4 select and the E-TAG logic just south of them.
+The two ingress macros stand in the south half against the west and east edges, with their pins toward the centre, so the central channel between them holds the I4 registers and the I5 compare.
+Macros stand flush with the core edge, because a row segment under 14 um beside a macro gets no tap cell.
+The age macro stands in the band between the halves, with the sweep, the broadcast decode, the pending buffers and the upstream queue around it.
+
+Ingress pins lie on the south edge on M5, egress pins on the north edge on M5, the top's ports on the west edge and the scan pins on the south edge.
+The slice routes on M1 to M6.
+M6 is horizontal with a pitch of 0.064 um, so the slice's 216 um hold 3,375 M6 tracks, and every third one, 1,125 in all, is left to the top.
+The slice's origin sits on a multiple of 0.192 um (three M6 pitches), so the reserved tracks line up across every slice.
+The grid has M1 and M2 rails, M5 straps at 1.08 um over the logic and denser over the age macro, and M6 straps that avoid the reserved tracks and are the slice's supply pins.
+
+Top
+~~~
+
+The top is one row of eight slices in one orientation on a pitch of 117.888 um, the largest multiple of 0.192 um that leaves a gap of at most 10 um (9.888 um).
+The gaps to the south, north and east die edges are 9.984 um.
+The strip west of slice 0 is 50.4 um wide, so the die is 1003.5 by 236.0 um.
+Ingress ports of pipe p lie on the south edge under slice p and egress ports on the north edge above it, so a pipe's port wiring stays within 10 um.
+The AHB, clock and reset ports and the top's own scan ports lie on the west edge.
+
+The broadcast and upstream nets cross the slices on the reserved M6 tracks.
+Over slice 0 they are 7 upstream channels of 51 wires, a broadcast of 58 and the reset, 416 nets on 1,125 tracks (37%).
+They are repeated only in the gaps, one hop for each slice pitch.
+An LVT BUFx12f repeater with 118 um of M6 takes 52 ps at SS, an RVT BUFx8 about 69 ps, so the eight hops to slice 7 take about 420 ps (run record "First placement of the top").
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge and runs in a balanced trunk placed by our own script.
+Four buffers take it along the south channel to the middle of the row, and an H-tree over the gaps feeds every slice's clock pin, with a branch of the same length and buffer count to the strip's root.
+Every slice pin and the strip root see nine buffers and 980 um of wire, and the trunk's arrivals at its leaves differ by about 12 ps at SS and FF.
+Every slice's registers must see the clock within 30 ps of the mean arrival at the strip's registers, at SS and FF, because the top's port budgets count from that mean.
+``fabric_clk`` stays in the strip.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV, early and late, on cells and nets, 10% on the macros, whose views are typical only, and 30 ps of uncertainty on ``core_clk`` and 100 ps on ``fabric_clk``.
+Hold is timed at SS and FF with 10 ps of uncertainty.
+Crossings between the clocks and from the reset inputs are bounded by ``set_max_delay`` of 1.0 ns without clock latency, and have no hold check.
+
+The slice's port budgets follow from the top's.
+A pipe port gets the top's budget plus 50 ps for the top's port buffer and up to 10 um of wire, and 30 ps for the clock offset allowed between a slice's registers and the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Reason
+   * - ``ig_*``
+     - 480
+     - 530
+     - top's 400 and 450, plus 80
+   * - ``eg_*``
+     - 480
+     - 580
+     - top's 400 and 500, plus 80
+   * - ``bc_*``, ``up_ready``, ``crd_lrn``, ``core_rst_n``
+     - 850
+     -
+     - the slice keeps 120 ps for its pin buffer and register; the top keeps 820 ps for its register and the hops
+   * - ``up_*``, ``crd_ig``, ``crd_eg``
+     -
+     - 790
+     - the slice keeps 180 ps from its register; the top keeps the rest for the hops
+   * - ``scan_*``
+     - 40% of the period
+     - 40% of the period
+     - as at the top
+
+The minimum delay of every slice port is -30 ps, which covers the clock offset either way.
+
+Power
+~~~~~
+
+The static IR drop is limited to 2% of the supply on each rail in all, because the drops of the levels add.
+The slice takes 0.5% and the top 1.5%.
+A slice draws about 57 mW (32 mW in its macros, by the estimates of 5 mW for each 256x128 macro and 2 mW for the 64x64 one, and about 25 mW of logic), and the top's own logic about 21 mW, so the block draws about 0.48 W over 0.237 mm2, or 2.1 W/mm2.
+Drop on the thin M9 grows with power density and with the square of the bump pitch.
+From a reading of 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart, the top's 1.5% allows 50 x sqrt(1.5/1.3 x 1.6/2.1) = 47 um, and the bumps are set at 40 um for each rail, the two rails offset by 20 um.
+
+Size
+~~~~
+
+Cells are counted as placed, after repair, clock tree and hold buffers, without fill, taps or decap.
+The plan is about 26,000 for a slice and 16,000 for the top with its repeaters and port buffers.
+``PENDING_DEPTH`` is 8, which places the slice at 22,806 cells before the clock tree and hold buffers, the nearest to 26,000 of the depths allowed.
+The top places at about 39,400 cells, 2.5 times its plan, because the storage that the interface sizes call for is in flip-flops.
+
+Latency
+~~~~~~~
+
+Ingress takes 7 cycles and egress 6, against the limits of 8 and 7.
+The seven ingress stages are the input register, the port table, the hashes and macro access, the registered read data, the compare that the requirements fix at one cycle after registered read data, the result register and the output register.
+The egress stages are the same less the port table and the hash, plus the E-TAG assembly.
+
 Protocol models
 ---------------
 
