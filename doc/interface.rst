@@ -33,7 +33,7 @@ A transfer presented before the release latency is not accepted and gives no res
      - 3rd rising edge of ``fabric_clk`` (address phase)
    * - AHB-Lite accesses that reach the core side
      - ``core_rst_n``
-     - answered with ERROR until the 4th rising edge of ``fabric_clk`` after the core side's own reset has released
+     - answered with ERROR until the 4th rising edge of ``fabric_clk`` after the crossing's own core reset has released, which is the 3rd ``core_clk`` edge after ``core_rst_n`` rises
    * - learning, aging and table commands
      - ``core_rst_n``
      - after the table clear, when ``STATUS.ready`` reads 1 (about 262 core cycles)

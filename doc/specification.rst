@@ -376,7 +376,8 @@ Reset and test
 
 Each reset is asynchronous at its top port and is synchronized in its own domain by ``epm_reset_sync``.
 All other flip-flops use synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous reset.
-The top registers the synchronized core reset once more at each slice's pin.
+The synchronized core reset drives only the slices' reset pins, one net repeated in the gaps, and a registered copy for each unit of the top, so that no copy drives more than a few hundred flip-flops.
+Each slice registers it once more at its pin, so the top's units and the slices leave reset at the same edge.
 In test, ``scan_mode`` bypasses the reset synchronizers and opens the clock gates through their test pin, and ``scan_en`` selects shift.
 Chains hold at most 400 flip-flops and never mix clock domains.
 The chain counts are fixed in ``epm_pkg``, and every slice chain has its own top ports.

@@ -1,9 +1,9 @@
 // Learn unit: the slices' learn buffers, two key stages and the in-flight table. One new key a cycle
 // enters the lookup stage, an expiring report first (it cannot wait), then a software command, then
-// a learn request in round-robin order. The lookup stage reads the LAG mask, and the allocation
-// stage compares the key against the table and either drops it or starts its steps in the lowest
-// free entry. Learn requests and commands are let in only while an entry is sure to be free for
-// them, so neither stage ever stalls.
+// a learn request in round-robin order. The lookup stage reads the LAG mask and compares the key
+// against the table, and the allocation stage either drops the key or starts its steps in the
+// lowest free entry. Learn requests and commands are let in only while an entry is sure to be free
+// for them, so neither stage ever stalls.
 module epm_learn
   import epm_pkg::*;
   import epm_top_pkg::*;
@@ -200,17 +200,26 @@ module epm_learn
     stage_mask <= lag_mask;
   end
 
-  // key compare against the table
-  logic [INFLIGHT_ENTRIES-1:0] key_match;
+  // Key compare against the table, made in the lookup stage and registered. An entry busy in both
+  // cycles keeps its key, so only the entry that the key ahead has just taken is compared again,
+  // against that key.
+  logic [INFLIGHT_ENTRIES-1:0] lookup_match;
+  logic [INFLIGHT_ENTRIES-1:0] stage_match;
+  logic                        stage_same_as_ahead;
   logic                        in_flight;
 
   always_comb begin
     for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
-      key_match[i] = entry_busy[i] && entry_keys[i*KEY_W +: KEY_W] == stage_key;
+      lookup_match[i] = entry_busy[i] && entry_keys[i*KEY_W +: KEY_W] == lookup_key;
     end
   end
 
-  assign in_flight = key_match != '0;
+  always_ff @(posedge clk) begin
+    stage_match <= lookup_match;
+    stage_same_as_ahead <= lookup_key == stage_key;
+  end
+
+  assign in_flight = (stage_match & entry_busy) != '0 || (allocate_q && stage_same_as_ahead);
 
   // decision
   logic stage_learn;

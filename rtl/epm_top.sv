@@ -76,6 +76,29 @@ module epm_top
     .rst_out_n (fabric_rst_sync_n)
   );
 
+  // unit resets
+  // The synchronized core reset drives only the slices' pins, which register it once more, and one
+  // register for each unit here, so that the units and the slices leave reset at the same edge and
+  // no copy drives more than a few hundred flip-flops. The copies are equal, and the synthesis
+  // script keeps them apart.
+  logic cross_rst_n;
+  logic regs_rst_n;
+  logic lag_rst_n;
+  logic queue_rst_n;
+  logic receive_rst_n;
+  logic learn_rst_n;
+  logic broadcast_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    cross_rst_n <= core_rst_sync_n;
+    regs_rst_n <= core_rst_sync_n;
+    lag_rst_n <= core_rst_sync_n;
+    queue_rst_n <= core_rst_sync_n;
+    receive_rst_n <= core_rst_sync_n;
+    learn_rst_n <= core_rst_sync_n;
+    broadcast_rst_n <= core_rst_sync_n;
+  end
+
   // AHB slave and crossing
   logic        request;
   logic [15:0] address_held;
@@ -100,7 +123,7 @@ module epm_top
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
     .ahb_irq         (ahb_irq),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_sync_n (cross_rst_n),
     .core_irq        (irq),
     .request         (request),
     .address_held    (address_held),
@@ -120,7 +143,7 @@ module epm_top
 
   epm_cross_core u_cross (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (cross_rst_n),
     .request      (request),
     .address_held (address_held),
     .write_held   (write_held),
@@ -173,7 +196,7 @@ module epm_top
 
   epm_regs u_regs (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (regs_rst_n),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_addr        (access_addr),
@@ -217,7 +240,7 @@ module epm_top
 
   epm_regs_lag_mask u_lag_mask (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (lag_rst_n),
     .scan_mode     (scan_mode),
     .write         (lag_write),
     .write_lag     (register_lag),
@@ -231,7 +254,7 @@ module epm_top
   // free list
   epm_free_list u_free_list (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (queue_rst_n),
     .scan_mode (scan_mode),
     .push      (free_push),
     .push_vp   (free_push_vp),
@@ -245,7 +268,7 @@ module epm_top
   // event queue
   epm_event_queue u_event_queue (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (queue_rst_n),
     .scan_mode  (scan_mode),
     .push       (event_push),
     .push_event (event_record),
@@ -272,7 +295,7 @@ module epm_top
   for (genvar s = 0; s < SLICES; s++) begin : gen_receiver
     epm_receiver u_receiver (
       .clk           (core_clk),
-      .rst_n         (core_rst_sync_n),
+      .rst_n         (receive_rst_n),
       .up_valid      (up_valid[s]),
       .up_type       (up_type[s*UP_TYPE_W +: UP_TYPE_W]),
       .up_data       (up_data[s*UP_DATA_W +: UP_DATA_W]),
@@ -294,7 +317,7 @@ module epm_top
 
   epm_top_dispatch u_dispatch (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (receive_rst_n),
     .message_valid   (message_valid),
     .message_type    (message_type),
     .message_data    (message_data),
@@ -325,7 +348,7 @@ module epm_top
 
   epm_regs_command u_command (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (regs_rst_n),
     .start              (command_start),
     .command_op         (access_wdata[OP_W-1:0]),
     .command_mask       (access_wdata[8 +: SLICES]),
@@ -367,7 +390,7 @@ module epm_top
 
   epm_learn u_learn (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (learn_rst_n),
     .learn_enable      (learn_enable),
     .learn_valid       (dispatch_learn),
     .answer_valid      (dispatch_answer),
@@ -414,7 +437,7 @@ module epm_top
 
   epm_broadcast u_broadcast (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (broadcast_rst_n),
     .learn_valid    (learn_op_valid),
     .learn_op       (learn_op),
     .learn_addr     (learn_op_addr),

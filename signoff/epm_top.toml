@@ -72,8 +72,8 @@ reason = "held by the core side while the acknowledge is high, and taken when th
 # core state seen by the fabric side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage2"]
-reason = "core reset indication for STATUS and the ERROR answers, two-flop synchronizer in the fabric domain"
+from = ["cross_rst_n"]
+reason = "the crossing unit's core reset, for STATUS and the ERROR answers, two-flop synchronizer in the fabric domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -73,29 +73,45 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_wi
 
 # pins
 # A pipe port stands on the die edge straight under or over the slice pin that it feeds,
-# on the same M5 track, so its wire runs straight across the channel.
+# on the same M5 track, so its wire runs straight across the channel. A slice's scan chains
+# stand the same way under its scan pins on the south edge.
 proc slice_pin_x {bterm} {
-  foreach iterm [[$bterm getNet] getITerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "epm_slice"} {
       set box [$iterm getBBox]
       return [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     }
   }
-  error "[$bterm getName] reaches no slice pin"
+  return ""
 }
 
 set pin_size {0.024 0.192}
+set own_scan_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[string match ig_* $name]} {
-    place_pin -pin_name $name -layer M5 -location [list [slice_pin_x $bterm] 0] -pin_size $pin_size -force_to_die_boundary
+  set x [slice_pin_x $bterm]
+  if {[string match ig_* $name] || [string match scan_in* $name] || [string match scan_out* $name]} {
+    set y 0
   } elseif {[string match eg_* $name]} {
-    place_pin -pin_name $name -layer M5 -location [list [slice_pin_x $bterm] $die_height] -pin_size $pin_size -force_to_die_boundary
+    set y $die_height
+  } else {
+    continue
+  }
+  if {$x ne ""} {
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $pin_size -force_to_die_boundary
+  } elseif {[string match scan_* $name]} {
+    lappend own_scan_ports $name
+  } else {
+    error "$name reaches no slice pin"
   }
 }
 
-# The west edge holds the core clock, resets and scan in its lower half, next to the
-# south channel that leads to the slices' scan pins, and the fabric side and AHB above.
+# The west edge holds the core clock, resets and the top's own scan chains in its lower half,
+# and the fabric side and AHB above.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -121,7 +137,7 @@ proc west_pins {names bottom top} {
 }
 
 set scan_ports {}
-foreach chain [lsort -integer [lmap name [port_names scan_in*] { regexp -inline {\d+} $name }]] {
+foreach chain [lsort -integer -unique [lmap name $own_scan_ports { regexp -inline {\d+} $name }]] {
   lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set lower [concat {core_clk core_rst_n scan_mode scan_en} $scan_ports]

@@ -78,7 +78,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # repeaters
-# Each net between the strip and a slice's west or scan pins gets one repeater in every gap
+# Each net between the strip and a slice's west pins or scan controls gets one repeater in every gap
 # that it passes, at the height of its slice pin, so that each hop spans one slice pitch.
 # An LVT BUFx12f takes about 52 ps at SS for a hop of M6 (an RVT BUFx8 about 70 ps).
 # A net from the strip is a chain from gap 0 to the farthest slice that it feeds, and each
@@ -126,7 +126,7 @@ foreach net [$block getNets] {
     continue
   }
   set pin_name [[[lindex $slice_pins 0] getMTerm] getName]
-  if {[string match ig_* $pin_name] || [string match eg_* $pin_name] || $pin_name eq "core_clk"} {
+  if {[regexp {^(ig_|eg_|scan_in|scan_out)} $pin_name] || $pin_name eq "core_clk"} {
     continue
   }
   set pin_box [[lindex $slice_pins 0] getBBox]
@@ -174,9 +174,9 @@ foreach net [$block getNets] {
 }
 puts "repeaters: $repeaters"
 
-# Repair leaves the hops as planned, so that no buffer lands over a slice.
+# Repair leaves the hops as planned, so that no buffer lands over a slice. The repeaters stay
+# free, because a dont_touch load stops repair from buffering the strip's end of a chain (RSZ-3006).
 set_dont_touch [get_nets $hops]
-set_dont_touch [get_cells repeater_*]
 
 # legal places, then slew and timing at SS
 detailed_placement -max_displacement {200 40}

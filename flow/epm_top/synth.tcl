@@ -10,6 +10,15 @@ foreach file [concat [dict get $cell_liberty SS] $macro_liberty] {
 read_slang -I rtl --top epm_top --blackboxed-module epm_slice {*}$::env(RTL_FILES)
 hierarchy -check -top epm_top
 
+# Each unit's reset register is equal to the others, and Yosys would merge them back into the one
+# net that they split. They are marked to keep before the first merge.
+yosys proc
+flatten
+set reset_copies {w:*_rst_n %ci1 t:$dff %i}
+splitcells {*}$reset_copies
+setattr -set keep 1 {*}$reset_copies
+tee -o build/epm_top/1_synth_reset_copies.txt select -count {*}$reset_copies
+
 # generic synthesis, flat around the slices, without the kit's adder map
 synth -top epm_top -flatten -noabc
 opt_clean -purge
