@@ -31,7 +31,7 @@ The synchronized core reset fans out to about 7,400 flops and the eight slice re
 The learn unit's write into the event queue runs through about 15 logic levels (-227 ps).
 The slices' scan chains come out on the west edge, about 1 mm from slice 7, which does not fit 40% of a 1 ns period in capture mode (-489 ps).
 
-The next run gives the reset its own registered copies for each unit and a point-to-point net for each slice, pipelines the event write, and brings each slice's chains out on the south edge under that slice.
+The second run (record "Top placement closed") gives the reset its own registered copies for each unit, registers the in-flight key compare, and brings each slice's chains out on the south edge under that slice.
 
 The top has about 7,450 core flops, more than 12 chains of 400 hold, so ``TOP_CORE_SCAN_CHAINS`` is now 20.
 The top's cell count is about 2.5 times the planned 16,000, mostly storage that the interface sizes call for (LAG masks, in-flight table, receive buffers, event queue and free list in flip-flops, since the top has no SRAM).
