@@ -66,7 +66,8 @@
       "+test=egress",
       "+test=line_rate",
       "+test=credits",
-      "+test=partial_lag"
+      "+test=partial_lag",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",

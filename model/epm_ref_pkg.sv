@@ -6,6 +6,7 @@ package epm_ref_pkg;
   import epm_pkg::VP_W;
   import epm_pkg::ENTRY_W;
   import epm_pkg::EG_ENTRY_W;
+  import epm_pkg::AGE_FREE;
   import epm_pkg::AGE_FRESH;
   import epm_pkg::AGE_OLD;
   import epm_pkg::AGE_EXPIRING;
@@ -224,6 +225,37 @@ package epm_ref_pkg;
         end
       end
       return -1;
+    endfunction
+
+    // bank, bucket and slot
+    function int locate(input key_t key, output int index, output int slot);
+      for (int bank = 0; bank < 2; bank++) begin
+        index = bucket(key, bank);
+        for (slot = 0; slot < 3; slot++) begin
+          if (valid[bank][index][slot] && keys[bank][index][slot] == key) return bank;
+        end
+      end
+      index = 0;
+      slot = 0;
+      return -1;
+    endfunction
+
+    // Held slots must read nonzero, and free slots and slot 3 zero.
+    function bit age_half_matches(input int word, input int half, input logic [31:0] ages);
+      int bank;
+      int index;
+      bank = word / 32;
+      for (int position = 0; position < 4; position++) begin
+        index = (word % 32) * 8 + half * 4 + position;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (slot < 3 && valid[bank][index][slot]) begin
+            if (ages[8 * position + 2 * slot +: 2] == AGE_FREE) return 0;
+          end else if (ages[8 * position + 2 * slot +: 2] != AGE_FREE) begin
+            return 0;
+          end
+        end
+      end
+      return 1;
     endfunction
 
     // answer status; bank is where the key stands afterwards

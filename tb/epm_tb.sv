@@ -181,6 +181,7 @@ module epm_tb;
   int event_totals [8];
   int learned_events [int];
   int aged_events [int];
+  longint aged_cycle [int];
 
   function automatic longint slice_key(input int slice, input int key);
     return (longint'(slice) << 32) | longint'(unsigned'(key));
@@ -346,6 +347,8 @@ module epm_tb;
   int ig_results = 0;
   int eg_results = 0;
   int hits_seen [SLICES];
+  int misses_seen [SLICES];
+  int learned_from [SLICES];
   longint last_ig_accept [SLICES];
 
   function automatic bit pipe_slot_free(input int pipe, input longint slot);
@@ -390,6 +393,7 @@ module epm_tb;
     bit old_ok;
     bit new_ok;
     if (hit) hits_seen[slice]++;
+    if (!hit && flight.enabled) misses_seen[slice]++;
     if (!hit && vp != 0) fail($sformatf("pipe %0d tag %0h: miss with VP %0h", slice, flight.tag, vp));
     if (!flight.enabled) begin
       if (hit) fail($sformatf("pipe %0d tag %0h: hit on a disabled port", slice, flight.tag));
@@ -816,6 +820,7 @@ module epm_tb;
     case (seen.kind)
       EV_LEARNED: begin
         learned_events[seen.key] = (learned_events.exists(seen.key) ? learned_events[seen.key] : 0) + 1;
+        learned_from[seen.slice]++;
         if (!mask[seen.slice]) fail($sformatf("LEARNED of key %0h from slice %0d outside its LAG mask %0h", seen.key, seen.slice, mask));
         if (!(sent_slices.exists(seen.key) && sent_slices[seen.key][seen.slice]))
           fail($sformatf("LEARNED of key %0h from slice %0d, which never looked it up", seen.key, seen.slice));
@@ -852,6 +857,7 @@ module epm_tb;
       end
       EV_AGED_OUT: begin
         aged_events[seen.key] = (aged_events.exists(seen.key) ? aged_events[seen.key] : 0) + 1;
+        aged_cycle[seen.key] = cycle;
         if (keep_key.exists(seen.key)) fail($sformatf("AGED_OUT of key %0h, which is hit", seen.key));
         if (!key_vp.exists(seen.key) || key_vp[seen.key] != seen.vp) begin
           fail($sformatf("AGED_OUT of key %0h VP %0h, which is not held", seen.key, seen.vp));
@@ -1001,6 +1007,82 @@ module epm_tb;
         ig_flows[slice].push_back(lookup_of(slice, key));
         ig_on[slice] = 1;
       end
+    end
+  endtask
+
+  function automatic lookup_t lookup_on_port(input int port, input int key);
+    lookup_t request;
+    request.port = port[5:0];
+    request.grp = key_grp(key);
+    request.ecid = key_ecid(key);
+    return request;
+  endfunction
+
+  // software install in the model
+  function automatic void install_model(input int key, input int vp);
+    logic [7:0] mask;
+    int bank;
+    mask = lag_mask[key_lag(key)];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (mask[slice]) begin
+        close_lookup(slice, key, vp);
+        void'(tables[slice].install(key, vp, bank));
+      end
+    end
+    key_vp[key] = vp;
+    key_slices[key] = mask;
+    vp_owner[vp] = key;
+  endfunction
+
+  // Table checks
+
+  // placement by the hashes
+  task automatic check_placement(input int key);
+    logic [41:0] read_data;
+    int bank;
+    int index;
+    int slot;
+    bit found;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!(key_slices.exists(key) && key_slices[key][slice])) continue;
+      bank = tables[slice].locate(key, index, slot);
+      if (bank < 0) begin
+        fail($sformatf("bench: key %0h not in the model of slice %0d", key, slice));
+        continue;
+      end
+
+      // Any free slot may take the key, so the model's slot is read first.
+      found = 0;
+      for (int offset = 0; offset < 3 && !found; offset++) begin
+        command_ok(OP_READ_INGRESS, 8'h01 << slice, 32'(ingress_address(bank, index, (slot + offset) % 3)), 32'h0, read_data);
+        found = read_data == ingress_entry(key, key_vp[key]);
+      end
+      if (!found) fail($sformatf("slice %0d: key %0h not in bank %0d bucket %0h", slice, key, bank, index));
+    end
+  endtask
+
+  // half age word
+  task automatic check_age_half(input int slice, input int word, input int half);
+    logic [41:0] read_data;
+    command_ok(OP_READ_AGE, 8'h01 << slice, 32'(word + 64 * half), 32'h0, read_data);
+    if (!tables[slice].age_half_matches(word, half, read_data[31:0]))
+      fail($sformatf("slice %0d age word %0d half %0d reads %08h", slice, word, half, read_data[31:0]));
+  endtask
+
+  // counters of every slice
+  task automatic check_counters();
+    int value;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_counter(slice, COUNTER_QUEUE_DROP, value);
+      if (value != 0) fail($sformatf("slice %0d counts %0d dropped misses", slice, value));
+      read_counter(slice, COUNTER_LEARN_SENT, value);
+      if (value < learned_from[slice] || value > misses_seen[slice])
+        fail($sformatf("slice %0d counts %0d learn requests for %0d misses and %0d learned keys", slice, value,
+                       misses_seen[slice], learned_from[slice]));
+      read_counter(slice, COUNTER_EXPIRING_SENT, value);
+      if (value != 0) fail($sformatf("slice %0d counts %0d expiring reports with the sweep stopped", slice, value));
+      read_counter(slice, COUNTER_HITS, value);
+      if (value != hits_seen[slice]) fail($sformatf("slice %0d counts %0d hits, the pipe gave %0d", slice, value, hits_seen[slice]));
     end
   endtask
 
@@ -1155,6 +1237,7 @@ module epm_tb;
     int interleaved [$];
     int flood [$];
     int busy [$];
+    int one [$];
     int value;
     logic [31:0] free_before;
     logic [31:0] free_after;
@@ -1211,6 +1294,27 @@ module epm_tb;
     top_up_free_list();
     wait_learned(flood, 20000);
     wait_cycles(100);
+
+    // Slices 1 and 6 miss one key in the same cycle, and the last message came from slice 3, so
+    // round-robin order puts slice 6 first.
+    stop_traffic();
+    set_lag_mask(30, 8'h42);
+    set_port(8'h42, 4, 1, 30);
+    top_up_free_list();
+    one.push_back(fresh_key(4));
+    learn_keys(one);
+    wait_cycles(50);
+    one.delete();
+    one.push_back(fresh_key(30));
+    ig_every_cycle[1] = 1;
+    ig_every_cycle[6] = 1;
+    ig_script[1].push_back(lookup_of(1, one[0]));
+    ig_script[6].push_back(lookup_of(6, one[0]));
+    ig_on[1] = 1;
+    ig_on[6] = 1;
+    wait_learned(one, 2000);
+    if (events_seen[$].key != key_t'(one[0]) || events_seen[$].slice != 6)
+      fail($sformatf("key missed by slices 1 and 6 learned from slice %0d", events_seen[$].slice));
     finish_learn_checks();
     finish_test();
   endtask
@@ -1254,16 +1358,29 @@ module epm_tb;
     int value;
     int all_keys [$];
     longint sweep_start;
+    int swept_word [SLICES];
+    int idle_word [int];
     logic [41:0] unused;
     bring_up(FREE_LIST_DEPTH);
     kept = fresh_key(10);
     idle.push_back(fresh_key(10));
     idle.push_back(fresh_key(12));
-    idle.push_back(fresh_key(5));
-    idle.push_back(fresh_key(6));
+    for (int lag = 3; lag <= SLICES; lag++) if (lag != 7) idle.push_back(fresh_key(lag));
     all_keys = idle;
     all_keys.push_back(kept);
     learn_keys(all_keys);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int index;
+      int slot;
+      swept_word[slice] = tables[slice].locate(idle[1], index, slot) * 32 + index / 8;
+    end
+    foreach (idle[position]) begin
+      logic [7:0] mask;
+      int index;
+      int slot;
+      mask = lag_mask[key_lag(idle[position])];
+      if ($countones(mask) == 1) idle_word[idle[position]] = tables[first_slice(mask)].locate(idle[position], index, slot) * 32 + index / 8;
+    end
     keep_key[kept] = 1;
     ig_flows[0].push_back(lookup_of(0, kept));
     ig_on[0] = 1;
@@ -1272,8 +1389,8 @@ module epm_tb;
       eg_on[slice] = 1;
     end
 
-    // a pass of the sweep takes 64 words of 8 cycles
-    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'd8, unused);
+    // a pass of the sweep takes 64 words of 16 cycles
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'd16, unused);
     sweep_start = cycle;
 
     // a learn burst while the sweep runs
@@ -1294,7 +1411,7 @@ module epm_tb;
       drain_events();
       missing = 0;
       foreach (idle[index]) if (!aged_events.exists(idle[index])) missing++;
-      if (missing == 0 && cycle - sweep_start > 5 * 64 * 8) break;
+      if (missing == 0 && cycle - sweep_start > 4 * 64 * 16) break;
       if (cycle - sweep_start > 40000) begin
         fail($sformatf("%0d idle keys not aged out", missing));
         break;
@@ -1303,6 +1420,13 @@ module epm_tb;
     end
     foreach (aged_events[key]) begin
       if (aged_events[key] != 1) fail($sformatf("key %0h aged out %0d times", key, aged_events[key]));
+    end
+
+    // An idle copy expires on the second pass, so its key ages out before the third pass reaches its word.
+    foreach (idle_word[key]) begin
+      if (aged_cycle.exists(key) && aged_cycle[key] > sweep_start + (128 + idle_word[key]) * 16)
+        fail($sformatf("key %0h of age word %0d aged out %0d cycles after the sweep started", key, idle_word[key],
+                       aged_cycle[key] - sweep_start));
     end
     if (!key_vp.exists(kept)) fail("the key hit on one pipe of its LAG was removed");
 
@@ -1318,6 +1442,12 @@ module epm_tb;
       if (ages[1] != age_step(AGE_FRESH) && ages[1] != age_step(age_step(AGE_FRESH)))
         fail($sformatf("kept key's idle copy has age %0d", ages[1]));
       if (aging_deletes(ages, found)) fail($sformatf("kept key's copies have ages %0d and %0d", ages[0], ages[1]));
+    end
+
+    // words after stepped ones
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check_age_half(slice, (swept_word[slice] + 1) % 64, 0);
+      check_age_half(slice, (swept_word[slice] + 1) % 64, 1);
     end
     for (int count = 0; count < 20; count++) ig_script[1].push_back(lookup_of(1, kept));
     ig_on[1] = 1;
@@ -1883,6 +2013,28 @@ module epm_tb;
     if (read_data != 42'(entry)) fail($sformatf("slice 6 VP 202 reads %0h after the busy period", read_data));
     command_ok(OP_READ_EGRESS, 8'h40, 32'h203, 32'h0, read_data);
     if (read_data != 42'(entries[3])) fail($sformatf("slice 6 VP 203 reads %0h after the busy period", read_data));
+
+    // Every egress pipe binds in every cycle, so PENDING_DEPTH writes wait in each slice. The later
+    // half clears the entries that the first half writes.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      eg_flows[slice].delete();
+      for (int lane = 0; lane < 4; lane++) eg_flows[slice].push_back(12'h400 + lane);
+      eg_on[slice] = 1;
+      eg_every_cycle[slice] = 1;
+    end
+    wait_cycles(20);
+    for (int count = 0; count < PENDING_DEPTH; count++) begin
+      logic [11:0] vp;
+      vp = 12'h400 + 12'(count % 4);
+      entry = egress_entry(fresh_key(60 + count));
+      if (count >= PENDING_DEPTH / 2) entry[31] = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) open_binding(slice, vp, entry);
+      command_ok(OP_EGRESS_WRITE, 8'hFF, entry, 32'(vp), read_data);
+      for (int slice = 0; slice < SLICES; slice++) close_binding(slice, vp, entry);
+    end
+    wait_cycles(50);
+    for (int slice = 0; slice < SLICES; slice++) eg_every_cycle[slice] = 0;
+    wait_cycles(200);
     finish_test();
   endtask
 
@@ -1930,6 +2082,11 @@ module epm_tb;
     int keys [$];
     int value;
     int learned;
+    int stuck [$];
+    int probes [$];
+    int result;
+    int polls;
+    logic [31:0] data;
     logic [41:0] read_data;
     longint start;
     bring_up(FREE_LIST_DEPTH);
@@ -1954,6 +2111,103 @@ module epm_tb;
       end
     end
     wait_cycles(200);
+
+    // Pipe 0 leaves no idle slot, so its new keys wait in the in-flight table, one more in each
+    // round. The command of round n then takes entry n.
+    ig_flows[0].push_back(disabled_lookup());
+    ig_on[0] = 1;
+    ig_every_cycle[0] = 1;
+    for (int round = 1; round < INFLIGHT_ENTRIES; round++) begin
+      int key;
+      stuck.push_back(fresh_key(1));
+      ig_flows[0].push_back(lookup_of(0, stuck[$]));
+      wait_cycles(60);
+      key = fresh_key(2);
+      for (int slice = 0; slice < SLICES; slice++) if (lag_mask[2][slice]) open_lookup(slice, key, 12'hA00 + round);
+      command_ok(OP_INSTALL, 8'h00, 32'(key), 32'hA00 + round, read_data);
+      install_model(key, 12'hA00 + round);
+      ig_script[1].push_back(lookup_of(1, key));
+      ig_on[1] = 1;
+    end
+    run_command(OP_INSTALL, 8'h00, 32'(stuck[0]), 32'hA00, result, read_data);
+    if (result != RESULT_KEY_BUSY) fail($sformatf("INSTALL of a key in flight ended with result %0d", result));
+    stuck.push_back(fresh_key(1));
+    ig_flows[0].push_back(lookup_of(0, stuck[$]));
+    wait_cycles(60);
+
+    // learn credits, table full
+    for (int slice = 1; slice < SLICES; slice++) begin
+      for (int count = 0; count < LEARN_CREDITS + 1; count++) begin
+        probes.push_back(fresh_key(slice + 1));
+        ig_script[slice].push_back(lookup_of(slice, probes[$]));
+      end
+      ig_on[slice] = 1;
+    end
+    wait_cycles(100);
+
+    // Slice 0 holds PENDING_DEPTH queries, so a port write to it waits.
+    reg_write(REG_COMMAND_ARG0, 32'd9);
+    reg_write(REG_COMMAND_ARG1, 32'h81);
+    reg_write(REG_COMMAND, {16'h0, 8'h01, 4'h0, OP_SET_PORT_LAG});
+    for (int poll = 0; poll < 4; poll++) begin
+      reg_read(REG_COMMAND_STATUS, data);
+      if (!data[31]) fail("port write to a slice without credits ended");
+    end
+    ig_every_cycle[0] = 0;
+    ig_flows[0].delete();
+    polls = 0;
+    forever begin
+      reg_read(REG_COMMAND_STATUS, data);
+      if (!data[31]) break;
+      polls++;
+      if (polls > 500) begin
+        fail("port write never ended after the pipe left idle slots");
+        break;
+      end
+    end
+    port_lag[0][9] = 7'd1;
+    port_enabled[0][9] = 1;
+    wait_learned(stuck, 4000);
+    wait_learned(probes, 4000);
+    ig_script[0].push_back(lookup_on_port(9, stuck[0]));
+
+    // Every pipe leaves no idle slot. A query of one key heads every pending buffer, and port and
+    // sweep writes fill them, so a query to any one slice then waits for its credit.
+    stop_traffic();
+    top_up_free_list();
+    probes.delete();
+    stuck.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_on[slice] = 1;
+      ig_every_cycle[slice] = 1;
+    end
+    stuck.push_back(fresh_key(12));
+    ig_script[0].push_back(lookup_of(0, stuck[0]));
+    wait_cycles(60);
+    for (int count = 1; count < PENDING_DEPTH; count++) begin
+      if (count % 3 == 1) set_port(8'hFF, 10 + count, 1, 12);
+      else command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'h0, read_data);
+    end
+    for (int slice = 1; slice < SLICES; slice++) begin
+      probes.push_back(fresh_key(slice + 1));
+      ig_script[slice].push_back(lookup_of(slice, probes[$]));
+    end
+    wait_cycles(200);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_every_cycle[slice] = 0;
+      ig_flows[slice].delete();
+    end
+    wait_learned(stuck, 4000);
+    wait_learned(probes, 4000);
+
+    // ports and keys, every pipe
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int port = 11; port < 11 + PENDING_DEPTH; port += 3) ig_script[slice].push_back(lookup_on_port(port, stuck[0]));
+      if (slice > 0) ig_script[slice].push_back(lookup_on_port(0, probes[slice - 1]));
+      ig_script[slice].push_back(lookup_on_port(2, stuck[0]));
+    end
+    wait_cycles(100);
     finish_learn_checks();
     finish_test();
   endtask
@@ -2006,6 +2260,107 @@ module epm_tb;
     finish_test();
   endtask
 
+  // every LAG mask, port, bucket bank, egress lane and counter, on every slice
+  task automatic test_tables();
+    int lag_key [int];
+    int learned [$];
+    int bucket_keys [$];
+    int bucket;
+    int present;
+    logic [41:0] read_data;
+    logic [31:0] lanes [4][4];
+    logic [11:0] vp;
+    bring_up(FREE_LIST_DEPTH);
+
+    // One more write follows the last, so that a mask that took a later write shows.
+    for (int lag = 0; lag < 128; lag++) begin
+      if (lag >= 67) set_lag_mask(lag, 8'hFF);
+      else if (lag_mask[lag] == 8'h00) set_lag_mask(lag, 8'(lag * 37 + 5));
+      else set_lag_mask(lag, lag_mask[lag]);
+    end
+    set_lag_mask(0, 8'h5A);
+    for (int lag = 0; lag < 128; lag++) expect_register(REG_LAG_MASK + 16'(4 * lag), 32'(lag_mask[lag]), $sformatf("LAG_MASK %0d", lag));
+
+    // ports 3 to 63
+    for (int port = 3; port < 64; port++) set_port(8'hFF, port, 1, 64 + port);
+
+    // a key per port LAG
+    for (int lag = 1; lag <= 12; lag++) begin
+      if (lag == 9 || lag == 11) continue;
+      lag_key[lag] = fresh_key(lag);
+      learned.push_back(lag_key[lag]);
+    end
+    for (int port = 3; port < 64; port++) begin
+      lag_key[64 + port] = fresh_key(64 + port);
+      learned.push_back(lag_key[64 + port]);
+    end
+    learn_keys(learned);
+
+    // Keys of other LAGs that share the bucket of bank 0 of one key go to bank 1, each to a
+    // bucket of its own.
+    bucket = bucket_index0(lag_key[67]);
+    for (int lag = 68; lag < 128 && bucket_keys.size() < 12; lag += 5) begin
+      int candidate;
+      bit distinct;
+      int index;
+      int slot;
+      candidate = fresh_key(lag) & ~32'hFF;
+      candidate = candidate | 32'(bucket ^ bucket_index0(candidate));
+      distinct = tables[0].used(1, int'(bucket_index1(candidate))) == 0;
+      foreach (bucket_keys[other]) if (bucket_index1(bucket_keys[other]) == bucket_index1(candidate)) distinct = 0;
+      if (distinct && tables[0].find(candidate, index) < 0) bucket_keys.push_back(candidate);
+    end
+    learn_keys(bucket_keys);
+    foreach (bucket_keys[index]) begin
+      int vp;
+      if (tables[0].find(bucket_keys[index], vp) != 1) fail($sformatf("bench: key %0h not in bank 1", bucket_keys[index]));
+      check_placement(bucket_keys[index]);
+    end
+
+    // install of a held key
+    present = lag_key[100];
+    command_ok(OP_INSTALL, 8'h00, 32'(present), 32'hABC, read_data);
+
+    // every port of every pipe
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int port = 0; port < 64; port++) begin
+        if (port_enabled[slice][port]) ig_script[slice].push_back(lookup_on_port(port, lag_key[port_lag[slice][port]]));
+        else ig_script[slice].push_back(lookup_on_port(port, fresh_key(0)));
+      end
+      foreach (bucket_keys[index]) ig_script[slice].push_back(lookup_of(slice, bucket_keys[index]));
+      ig_script[slice].push_back(lookup_of(slice, present));
+      ig_on[slice] = 1;
+    end
+    wait_cycles(120);
+
+    // four lanes per egress macro
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        vp = 12'(macro * 1024 + 4 * 48 + lane);
+        lanes[macro][lane] = egress_entry(fresh_key(20 + lane));
+        command_ok(OP_EGRESS_WRITE, 8'hFF, lanes[macro][lane], 32'(vp), read_data);
+        for (int slice = 0; slice < SLICES; slice++) close_binding(slice, vp, lanes[macro][lane]);
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        for (int lane = 0; lane < 4; lane++) eg_flows[slice].push_back(macro * 1024 + 4 * 48 + lane);
+      end
+      eg_on[slice] = 1;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      vp = 12'((slice % 4) * 1024 + 4 * 48 + slice / 2);
+      command_ok(OP_READ_EGRESS, 8'h01 << slice, 32'(vp), 32'h0, read_data);
+      if (read_data != 42'(lanes[slice % 4][slice / 2])) fail($sformatf("slice %0d VP %0h reads %0h", slice, vp, read_data));
+    end
+    wait_cycles(100);
+
+    stop_traffic();
+    drain_events();
+    check_counters();
+    finish_test();
+  endtask
+
   // watchdog
   initial begin
     #(60000.0 * core_period);
@@ -2019,7 +2374,7 @@ module epm_tb;
     if ($value$plusargs("failures=%d", failure_limit)) $display("stopping after %0d mismatches", failure_limit);
     power_up_defaults();
     if (!(test_name inside {"workload", "learn", "aging", "registers", "core_reset", "fabric_reset", "errors", "egress",
-                            "line_rate", "credits", "partial_lag"})) begin
+                            "line_rate", "credits", "partial_lag", "tables"})) begin
       $display("MISMATCH: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -2049,6 +2404,8 @@ module epm_tb;
 
   initial if (test_selected("partial_lag")) test_partial_lag();
 
+  initial if (test_selected("tables")) test_tables();
+
   function automatic bit test_selected(input string name);
     string chosen;
     if (!$value$plusargs("test=%s", chosen)) chosen = "workload";
@@ -2065,6 +2422,8 @@ module epm_tb;
       ig_window_count[pipe] = 0;
       eg_window_count[pipe] = 0;
       hits_seen[pipe] = 0;
+      misses_seen[pipe] = 0;
+      learned_from[pipe] = 0;
       last_ig_accept[pipe] = 0;
     end
     for (int kind = 0; kind < 8; kind++) event_totals[kind] = 0;
