@@ -1349,6 +1349,16 @@ module epm_tb;
     end
   endtask
 
+  // a key of one slice whose buckets are both empty, its bank-0 bucket at one place of its age word
+  function automatic int empty_bucket_key(input int slice, input int place);
+    int key;
+    forever begin
+      key = fresh_key(slice + 1);
+      if (bucket_index0(key) % 8 == place && tables[slice].used(0, int'(bucket_index0(key))) == 0
+          && tables[slice].used(1, int'(bucket_index1(key))) == 0) return key;
+    end
+  endfunction
+
   // LAG-wide keys aging out over several sweep passes, one kept alive on one pipe
   task automatic test_aging();
     int kept;
@@ -1430,8 +1440,10 @@ module epm_tb;
     end
     if (!key_vp.exists(kept)) fail("the key hit on one pipe of its LAG was removed");
 
-    // the other pipe of the LAG still holds the kept key, and the top would keep it
+    // The other pipe of the LAG still holds the kept key, and the top would keep it. Once the
+    // last report has been answered, the idle copy is old.
     command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'h0, unused);
+    wait_cycles(300);
     begin
       logic [1:0] ages [SLICES];
       logic [SLICES-1:0] found;
@@ -1439,8 +1451,7 @@ module epm_tb;
       found = '0;
       for (int slice = 0; slice < 2; slice++) copy_age(slice, kept, ages[slice], found[slice]);
       if (found != 2'b11) fail($sformatf("kept key found in slices %b of its LAG", found));
-      if (ages[1] != age_step(AGE_FRESH) && ages[1] != age_step(age_step(AGE_FRESH)))
-        fail($sformatf("kept key's idle copy has age %0d", ages[1]));
+      if (ages[1] != AGE_OLD) fail($sformatf("kept key's idle copy has age %0d after the sweep stopped", ages[1]));
       if (aging_deletes(ages, found)) fail($sformatf("kept key's copies have ages %0d and %0d", ages[0], ages[1]));
     end
 
@@ -1458,7 +1469,104 @@ module epm_tb;
     ig_script[1].push_back(lookup_of(1, idle[0]));
     wait_learned(relearn, 4000);
     wait_cycles(50);
+    age_in_slice_0(kept, idle[0]);
     finish_test();
+  endtask
+
+  // Only slice 0 sweeps, while pipe 0 hits a key at place 6, slot 0, of a bank-0 age word.
+  task automatic age_in_slice_0(input int kept, input int relearned);
+    int hot;
+    int one [$];
+    logic [1:0] age;
+    bit found;
+    logic [41:0] unused;
+    hot = empty_bucket_key(0, 6);
+    one.push_back(hot);
+    learn_keys(one);
+    keep_key[hot] = 1;
+    keep_key[relearned] = 1;
+    ig_flows[0].delete();
+    ig_flows[0].push_back(lookup_of(0, hot));
+    ig_flows[0].push_back(lookup_of(0, kept));
+    ig_flows[1].push_back(lookup_of(1, relearned));
+    ig_on[0] = 1;
+    ig_on[1] = 1;
+
+    // Two passes step the idle copy of the relearned key to expiring, and the top sets it back
+    // to old while the hits on pipe 0 hold the age port.
+    command_ok(OP_SET_SWEEP, 8'h01, 32'h0, 32'd16, unused);
+    wait_cycles(2 * 64 * 16 + 200);
+    command_ok(OP_SET_SWEEP, 8'h01, 32'h0, 32'h0, unused);
+    wait_cycles(300);
+    copy_age(0, relearned, age, found);
+    if (!found || age != AGE_OLD) fail($sformatf("idle copy of a key hit in another slice has age %0d after two passes", age));
+    ig_flows[0].push_back(lookup_of(0, relearned));
+    age_bucket_pair(hot);
+  endtask
+
+  // Four keys of slice 0 share both buckets, so they take slots 0 and 1 of each bucket, at place
+  // 3 of a bank-0 age word and place 6 of a bank-1 one. Each is reported once and ages out
+  // within three passes, while pipe 0 hits every other key of the slice.
+  task automatic age_bucket_pair(input int hot);
+    int deltas [$];
+    int group [$];
+    int one [$];
+    int base;
+    int reports_before;
+    int reports_after;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint sweep_start;
+    logic [41:0] unused;
+
+    // both hashes are linear, so these key bits move neither bucket
+    for (int delta = 1; delta < (1 << 22) && deltas.size() < 3; delta++) begin
+      if (bucket_index0(delta) == 0 && bucket_index1(delta) == 0) deltas.push_back(delta);
+    end
+    forever begin
+      base = empty_bucket_key(0, 3);
+      if (bucket_index1(base) % 8 == 6 && bucket_index0(base) / 8 != bucket_index0(hot) / 8) break;
+    end
+    group.push_back(base);
+    foreach (deltas[index]) group.push_back(base ^ deltas[index]);
+
+    // one at a time, so that the placement alternates between the banks
+    foreach (group[index]) begin
+      one.delete();
+      one.push_back(group[index]);
+      learn_keys(one);
+    end
+    drain_events();
+    read_counter(0, COUNTER_EXPIRING_SENT, reports_before);
+    reg_read(REG_COUNT_REPORT_DROP, drops_before);
+
+    command_ok(OP_SET_SWEEP, 8'h01, 32'h0, 32'd16, unused);
+    sweep_start = cycle;
+    forever begin
+      int missing;
+      drain_events();
+      missing = 0;
+      foreach (group[index]) if (!aged_events.exists(group[index])) missing++;
+      if (missing == 0) break;
+      if (cycle - sweep_start > 3 * 64 * 16 + 400) begin
+        fail($sformatf("%0d keys of the bucket pair not aged out after three passes", missing));
+        break;
+      end
+      wait_cycles(100);
+    end
+    command_ok(OP_SET_SWEEP, 8'h01, 32'h0, 32'h0, unused);
+    wait_cycles(100);
+
+    // a dropped report is sent again on the next pass
+    read_counter(0, COUNTER_EXPIRING_SENT, reports_after);
+    reg_read(REG_COUNT_REPORT_DROP, drops_after);
+    if (reports_after - reports_before < group.size()
+        || reports_after - reports_before > group.size() + int'(drops_after - drops_before))
+      fail($sformatf("slice 0 sent %0d expiring reports for %0d idle keys, with %0d dropped", reports_after - reports_before,
+                     group.size(), drops_after - drops_before));
+    check_age_half(0, age_word(0, int'(bucket_index0(base))), 0);
+    check_age_half(0, age_word(1, int'(bucket_index1(base))), 1);
+    check_age_half(0, age_word(0, int'(bucket_index0(hot))), 1);
   endtask
 
   // registers, commands, error responses, events and interrupt
@@ -2342,9 +2450,14 @@ module epm_tb;
         for (int slice = 0; slice < SLICES; slice++) close_binding(slice, vp, lanes[macro][lane]);
       end
     end
+
+    // Words one address bit away from the written one are bound too, and hold only what the
+    // model has seen written.
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int macro = 0; macro < 4; macro++) begin
         for (int lane = 0; lane < 4; lane++) eg_flows[slice].push_back(macro * 1024 + 4 * 48 + lane);
+        for (int address_bit = 0; address_bit < 8; address_bit++)
+          eg_flows[slice].push_back(macro * 1024 + 4 * (48 ^ (1 << address_bit)) + address_bit % 4);
       end
       eg_on[slice] = 1;
     end
