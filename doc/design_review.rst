@@ -134,3 +134,10 @@ Bench runs are named by their ``+test=`` argument.
      - high
      - A removed request returns its credit as a taken one does.
      - message model (credit conservation); ``test=credits``
+   * - R22
+     - Found by a bench probe: a busy pipe delays its slice's report reads, so the sweeps of the slices of one LAG drift apart.
+       A key held in several slices is then never expiring in all of them when the top asks, each report ends with ``SET_OLD``, and the idle key never ages out.
+     - high
+     - Open.
+       The planned fix lets the top delete when no copy is fresh (every ``FOUND`` copy old or expiring), and lets the slice's conditional delete remove an old or expiring copy that no lookup hit since, so a key ages out between one and two sweep passes after its last hit.
+     - a bench case with the sweeps of two slices out of step (kept under the aging run once fixed)
