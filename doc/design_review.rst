@@ -138,6 +138,7 @@ Bench runs are named by their ``+test=`` argument.
      - Found by a bench probe: a busy pipe delays its slice's report reads, so the sweeps of the slices of one LAG drift apart.
        A key held in several slices is then never expiring in all of them when the top asks, each report ends with ``SET_OLD``, and the idle key never ages out.
      - high
-     - Open.
-       The planned fix lets the top delete when no copy is fresh (every ``FOUND`` copy old or expiring), and lets the slice's conditional delete remove an old or expiring copy that no lookup hit since, so a key ages out between one and two sweep passes after its last hit.
-     - a bench case with the sweeps of two slices out of step (kept under the aging run once fixed)
+     - The top deletes when no copy is fresh (every ``FOUND`` copy old or expiring), and the slice's conditional delete (now ``DELETE_IF_IDLE``) removes an old or expiring copy that no lookup hit since.
+       A key now ages out between one and two sweep passes after its last hit.
+       The probe's bench, with the sweeps out of step, passes on the fixed RTL.
+     - ``test=aging`` with the sweeps of the slices out of step

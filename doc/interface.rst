@@ -464,11 +464,11 @@ The two kinds are independent.
      - invalidates the entry and sets its age to free
      - ``DONE`` with the VP, or ``ABSENT``
    * - 3
-     - ``DELETE_IF_EXPIRING``
+     - ``DELETE_IF_IDLE``
      - ingress
      - tag
      - key in 28:0
-     - as ``DELETE``, only if the copy is expiring and no lookup has hit it since (see below)
+     - as ``DELETE``, only if the copy is old or expiring and no lookup has hit it since (see below)
      - ``DONE`` with the VP, ``KEPT`` with VP and age, or ``ABSENT``
    * - 4
      - ``SET_OLD``
@@ -541,7 +541,7 @@ So once one lookup of a key has hit with VP v, every later lookup of that key in
 Lookups between the arrival of the operation and its decision see the old state.
 
 A conditional delete is decided once.
-It deletes only if the copy's age is expiring and no lookup has hit the copy before the decision, counting hits whose age write is still in the pipeline.
+It deletes only if the copy's age is old or expiring and no lookup has hit the copy before the decision, counting hits whose age write is still in the pipeline.
 Lookups that compare before the decision hit; if one of them hits, the answer is ``KEPT``.
 Lookups that compare after a delete decision miss.
 
@@ -629,7 +629,7 @@ Otherwise the key enters the in-flight table.
 
 #. ``QUERY`` to every slice of the LAG mask.
 #. With no ``FOUND`` answer the exchange ends.
-   If every ``FOUND`` answer gives the age expiring: ``DELETE_IF_EXPIRING`` to those slices.
+   If every ``FOUND`` answer gives the age old or expiring, so that no copy is fresh: ``DELETE_IF_IDLE`` to those slices.
    Otherwise ``SET_OLD`` to the slices whose copy is expiring, and the exchange ends.
 #. If every answer is ``DONE`` or ``ABSENT``, an ``AGED_OUT`` event is queued with the key and the VP of the lowest slice that answered ``FOUND``.
    The VP is not returned to the free list; software does that after it has invalidated the egress entry.

@@ -162,6 +162,7 @@ module epm_ig_engine
 
   // decision
   logic               expiring;
+  logic               idle;
   logic [AGE_W-1:0]   effective_age;
   logic               will_place;
   logic               will_remove;
@@ -180,9 +181,10 @@ module epm_ig_engine
   end
 
   assign expiring = (age_value == AGE_EXPIRING) & ~hit_seen;
+  assign idle = age_value[1] & ~hit_seen;
   assign effective_age = hit_seen ? AGE_FRESH : age_value;
   assign will_place = (head_op == OP_INSTALL) & ~found & has_space;
-  assign will_remove = found & ((head_op == OP_DELETE) | ((head_op == OP_DELETE_IF_EXPIRING) & expiring));
+  assign will_remove = found & ((head_op == OP_DELETE) | ((head_op == OP_DELETE_IF_IDLE) & idle));
   assign will_set_old = found & (head_op == OP_SET_OLD) & expiring;
 
   always_comb begin
@@ -190,6 +192,7 @@ module epm_ig_engine
       OP_QUERY: status = found ? ST_FOUND : ST_ABSENT;
       OP_INSTALL: status = found ? ST_PRESENT : (has_space ? ST_DONE : ST_FAILED);
       OP_DELETE: status = found ? ST_DONE : ST_ABSENT;
+      OP_DELETE_IF_IDLE: status = !found ? ST_ABSENT : (idle ? ST_DONE : ST_KEPT);
       default: status = !found ? ST_ABSENT : (expiring ? ST_DONE : ST_KEPT);
     endcase
     if (found) begin
@@ -239,7 +242,7 @@ module epm_ig_engine
         S_IDLE: begin
           if (head_valid) begin
             case (head_op)
-              OP_QUERY, OP_INSTALL, OP_DELETE, OP_DELETE_IF_EXPIRING, OP_SET_OLD, OP_READ_INGRESS: state <= S_SLOT_READ;
+              OP_QUERY, OP_INSTALL, OP_DELETE, OP_DELETE_IF_IDLE, OP_SET_OLD, OP_READ_INGRESS: state <= S_SLOT_READ;
               OP_READ_AGE: state <= S_AGE_READ;
               default: state <= S_RETIRE;
             endcase

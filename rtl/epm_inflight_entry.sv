@@ -67,6 +67,7 @@ module epm_inflight_entry
   logic [SLICES-1:0]   pending;
   logic [SLICES-1:0]   found;
   logic [SLICES-1:0]   expiring;
+  logic [SLICES-1:0]   idle;
   logic [SLICES-1:0]   done;
   logic                present_any;
   logic                failed_any;
@@ -125,16 +126,16 @@ module epm_inflight_entry
 
       KIND_AGE: begin
         if (op == OP_QUERY) begin
-          if (found != '0 && expiring == found) begin
+          if (found != '0 && idle == found) begin
             decided_state = STATE_SEND;
-            decided_op = OP_DELETE_IF_EXPIRING;
+            decided_op = OP_DELETE_IF_IDLE;
             decided_target = found;
           end else if (expiring != '0) begin
             decided_state = STATE_SEND;
             decided_op = OP_SET_OLD;
             decided_target = expiring;
           end
-        end else if (op == OP_DELETE_IF_EXPIRING) begin
+        end else if (op == OP_DELETE_IF_IDLE) begin
           if (!kept_any) begin
             decided_state = STATE_EVENT;
             decided_event = EV_AGED_OUT;
@@ -243,6 +244,7 @@ module epm_inflight_entry
         pending <= target;
         found <= '0;
         expiring <= '0;
+        idle <= '0;
         done <= '0;
         present_any <= 1'b0;
         failed_any <= 1'b0;
@@ -254,6 +256,9 @@ module epm_inflight_entry
             found[answer_slice] <= 1'b1;
             if (answer_age == AGE_EXPIRING) begin
               expiring[answer_slice] <= 1'b1;
+            end
+            if (answer_age == AGE_OLD || answer_age == AGE_EXPIRING) begin
+              idle[answer_slice] <= 1'b1;
             end
             if (lowest_found) begin
               vp <= answer_vp;

@@ -46,7 +46,7 @@ package epm_pkg;
   localparam logic [OP_W-1:0] OP_QUERY = 4'h0;
   localparam logic [OP_W-1:0] OP_INSTALL = 4'h1;
   localparam logic [OP_W-1:0] OP_DELETE = 4'h2;
-  localparam logic [OP_W-1:0] OP_DELETE_IF_EXPIRING = 4'h3;
+  localparam logic [OP_W-1:0] OP_DELETE_IF_IDLE = 4'h3;
   localparam logic [OP_W-1:0] OP_SET_OLD = 4'h4;
   localparam logic [OP_W-1:0] OP_READ_INGRESS = 4'h5;
   localparam logic [OP_W-1:0] OP_READ_AGE = 4'h6;
