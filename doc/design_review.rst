@@ -139,6 +139,6 @@ Bench runs are named by their ``+test=`` argument.
        A key held in several slices is then never expiring in all of them when the top asks, each report ends with ``SET_OLD``, and the idle key never ages out.
      - high
      - The top deletes when no copy is fresh (every ``FOUND`` copy old or expiring), and the slice's conditional delete (now ``DELETE_IF_IDLE``) removes an old or expiring copy that no lookup hit since.
-       A key now ages out between one and two sweep passes after its last hit.
+       A key now ages out within about two sweep passes of the slowest slice after its last hit.
        The probe's bench, with the sweeps out of step, passes on the fixed RTL.
      - ``test=aging`` with the sweeps of the slices out of step

@@ -100,7 +100,8 @@ At 15 lookups in 16 cycles one operation takes about 32 cycles, so a slice carri
 
 A conditional delete or ``SET_OLD`` counts the hits on its slot whose compares fall in cycles e+1 and e+2, because earlier hits are already in the age word that it reads.
 A conditional delete deletes only if the age reads old or expiring and no such hit came, and otherwise answers ``KEPT``.
-The top sends it only when no copy of the key in its LAG is fresh, so a key ages out between one and two sweep passes after its last hit in any slice, even when the slices' sweeps have drifted apart.
+The top sends it only when no copy of the key in its LAG is fresh, so a key ages out at most about two sweep passes of the slowest slice after its last hit, even when the slices' sweeps have drifted apart.
+A copy hit in one slice just before the sweep there sets it to old can go sooner, when another slice reports its own copy, so the passes give an upper bound and not a lower one.
 The age in an answer is the copy's age as read, given as fresh when a lookup hit the copy after the read, and 0 when the key is absent.
 The VP in an answer is the held VP, the install's own VP for ``DONE`` and ``FAILED`` of an install, and 0 for ``ABSENT``.
 ``READ_INGRESS`` of slot 3 returns 0.

@@ -154,10 +154,11 @@ package epm_ref_pkg;
     endcase
   endfunction
 
-  // top's aging decision over the copies of one LAG: delete only when every copy found is expiring
+  // top's aging decision over the copies of one LAG: conditional delete when no copy found is fresh
   function automatic bit aging_deletes(input logic [1:0] ages [SLICES], input logic [SLICES-1:0] found);
+    if (found == '0) return 1'b0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (found[slice] && ages[slice] != AGE_EXPIRING) return 1'b0;
+      if (found[slice] && ages[slice] != AGE_OLD && ages[slice] != AGE_EXPIRING) return 1'b0;
     end
     return 1'b1;
   endfunction

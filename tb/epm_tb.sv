@@ -1470,6 +1470,7 @@ module epm_tb;
     wait_learned(relearn, 4000);
     wait_cycles(50);
     age_in_slice_0(kept, idle[0]);
+    age_out_of_step();
     finish_test();
   endtask
 
@@ -1567,6 +1568,87 @@ module epm_tb;
     check_age_half(0, age_word(0, int'(bucket_index0(base))), 0);
     check_age_half(0, age_word(1, int'(bucket_index1(base))), 1);
     check_age_half(0, age_word(0, int'(bucket_index0(hot))), 1);
+  endtask
+
+  // The sweeps of slices 0 and 1 run out of step: slice 0 starts first and its busy pipe delays
+  // its report reads, while pipe 1 is idle. Neither copy of an idle key of LAG 10 is ever
+  // expiring when the other slice reports it, yet the key must age out once, within two passes
+  // of the later sweep. A key hit on pipe 0 alone stays. The second round starts slice 1 half a
+  // pass later than the first, so that in one of the two rounds the slices visit the key's
+  // word at least a quarter of a pass apart, whatever their word pointers were.
+  task automatic age_out_of_step();
+    localparam int PASS = 64 * 16;
+    localparam int LIMIT = 2 * PASS + 400;
+    int single;
+    int idle_key;
+    int keys [$];
+    int bank [2];
+    int index [2];
+    int slot [2];
+    int vp;
+    longint first_start;
+    longint second_start;
+    logic [41:0] read_data;
+    logic [41:0] unused;
+    single = fresh_key(10);
+    keys.push_back(single);
+    learn_keys(keys);
+    keep_key[single] = 1;
+    ig_flows[0].push_back(lookup_of(0, single));
+    ig_flows[1].delete();
+
+    for (int round = 0; round < 2; round++) begin
+      keys.delete();
+      idle_key = fresh_key(10);
+      keys.push_back(idle_key);
+      learn_keys(keys);
+      drain_events();
+      vp = key_vp[idle_key];
+      for (int slice = 0; slice < 2; slice++) bank[slice] = tables[slice].locate(idle_key, index[slice], slot[slice]);
+
+      // Both copies are fresh from the install and stay so while the sweeps are stopped, so a
+      // slice needs two visits of the word, a pass apart, to report the key.
+      first_start = cycle;
+      command_ok(OP_SET_SWEEP, 8'h01, 32'h0, 32'd16, unused);
+      wait_cycles(64 + 512 * round);
+      command_ok(OP_SET_SWEEP, 8'h02, 32'h0, 32'd16, unused);
+      second_start = cycle;
+
+      // Slice 1 steps its copy to old within a pass and reports it within two, and the top
+      // deletes at the first report after that. The allowance covers the reports of the other
+      // keys of the word, the exchange and the AHB read of the event.
+      forever begin
+        drain_events();
+        if (aged_events.exists(idle_key) || cycle - second_start > LIMIT) break;
+        wait_cycles(50);
+      end
+      if (!aged_events.exists(idle_key)) begin
+        fail($sformatf("idle key %0h held in two slices with sweeps out of step not aged out %0d cycles after the later sweep started",
+                       idle_key, cycle - second_start));
+      end else if (aged_cycle[idle_key] - second_start > LIMIT || aged_cycle[idle_key] < first_start + PASS) begin
+        fail($sformatf("idle key %0h aged out %0d cycles after the first sweep started and %0d after the later one",
+                       idle_key, aged_cycle[idle_key] - first_start, aged_cycle[idle_key] - second_start));
+      end
+      if (trace && aged_events.exists(idle_key))
+        $display("round %0d: aged out %0d cycles after the later sweep started", round, aged_cycle[idle_key] - second_start);
+
+      // every copy gone, and no second event
+      wait_cycles(200);
+      command_ok(OP_SET_SWEEP, 8'h03, 32'h0, 32'h0, unused);
+      wait_cycles(300);
+      drain_events();
+      if (aged_events.exists(idle_key) && aged_events[idle_key] != 1)
+        fail($sformatf("idle key %0h aged out %0d times", idle_key, aged_events[idle_key]));
+      for (int slice = 0; slice < 2; slice++) begin
+        command_ok(OP_READ_INGRESS, 8'h01 << slice, 32'(ingress_address(bank[slice], index[slice], slot[slice])), 32'h0, read_data);
+        if (read_data == ingress_entry(idle_key, vp)) fail($sformatf("slice %0d still holds aged key %0h", slice, idle_key));
+      end
+    end
+
+    // the key hit on one pipe hits on the other too
+    if (!key_vp.exists(single)) fail("a key hit on one pipe of its LAG was removed while the sweeps ran out of step");
+    for (int count = 0; count < 8; count++) ig_script[1].push_back(lookup_of(1, single));
+    wait_cycles(200);
   endtask
 
   // registers, commands, error responses, events and interrupt
