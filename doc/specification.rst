@@ -132,7 +132,7 @@ Readers in order of priority are the update engine and the sweep.
 
 The sweep interval is 0 after reset, so the sweep is stopped until ``SET_SWEEP`` starts it.
 After each read it waits the interval before the next.
-The sweep reads one word, forms the stepped word, and keeps a mask of slots written since its read by any writer.
+The sweep reads one word, forms the stepped word, and keeps a mask of slots written since its read by any writer, including a write in the read's own cycle.
 It writes back only the changed slots outside that mask, in a cycle without a hit write.
 Each slot that is expiring after the step is then reported.
 For each report the slice reads the slot's bucket in an idle slot to get the key and VP, and sends an ``EXPIRING`` message.
@@ -355,12 +355,13 @@ It checks that no key is held in two slots of a slice, that every valid entry ha
 
 It leaves out the slice's own timing (a slice decides and retires an operation in one step), the egress write's travel (it takes effect everywhere as it leaves the top), the separate upstream buffers (one queue of two messages for each slice), a full event queue, software commands, register reads, ``learn_enable`` and reset.
 Even so, its state space is too large for five minutes.
-The run is cut at 300 s, after about 13 million states, so every state up to the depth reached is checked, but the drain property is not concluded.
+The run is cut at 300 s, after about 12 million states, so every state up to the depth reached is checked, but the drain property is not concluded.
 
 The pipeline model follows one slice cycle by cycle from I3 to I6, with two keys, one two-slot bucket in each bank, the age RAM with its writers in priority order, the update engine in idle slots with the two-cycle hold after the write, and the sweep with its written-since-read mask.
 Only one operation is pending at a time, and the sweep's expiring reports are left out.
-It checks that a lookup's result equals the table after every decision made before its I5, that a key that has hit keeps hitting until a delete takes effect, that no key is held in two slots, that every valid entry has a nonzero age, and that a conditional delete never removes a copy hit since the sweep made it expiring.
-It is searched to the end (about 1.25 million states in 15 s).
+It checks that a lookup's result equals the table after every decision made before its I5, that a key that has hit keeps hitting until a delete takes effect, that no key is held in two slots, that every valid entry has a nonzero age, and that a ``DELETE_IF_IDLE`` never removes a copy that a lookup hit after the sweep last stepped its age.
+A hit counts as before the step only when its age write is in the word that the sweep read.
+It is searched to the end (about 1.08 million states in 15 s).
 
 The models settled these rules, each of which failed in a run before it was stated:
 
@@ -371,6 +372,8 @@ The models settled these rules, each of which failed in a run before it was stat
 * A slot mask taken for a lookup never outlasts the entry's hold after the write, and a decision made in a lookup's I3 cycle is applied to that lookup.
   In the RTL both follow from having one operation in effect, whose bucket is compared in I4.
 * A hit counts against a conditional delete when its age write has not landed before the age read.
+* The sweep's written-since mask starts with a hit write in the sweep's own read cycle, because the read returns the old age under that write.
+  Without it the step overwrites the hit, and a ``DELETE_IF_IDLE`` can remove a copy that was hit a few cycles earlier.
 * A learn request removed from the top's learn buffer by an answer returns its learn credit.
 
 Reset and test

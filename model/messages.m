@@ -25,7 +25,7 @@ type
 
   age_t: enum { FREE, FRESH, OLD, EXPIRING };
   status_t: enum { ABSENT, FOUND, DONE, PRESENT, FAILED, KEPT };
-  op_t: enum { QUERY, INSTALL, DELETE, DELETE_IF_EXPIRING, SET_OLD, EGRESS_WRITE };
+  op_t: enum { QUERY, INSTALL, DELETE, DELETE_IF_IDLE, SET_OLD, EGRESS_WRITE };
   message_kind_t: enum { LEARN, ANSWER, REPORT };
   purpose_t: enum { LEARNING, AGING };
   step_t: enum { QUERYING, WRITING_EGRESS, INSTALLING, DELETING, CONDITIONAL, REINSTALLING, SETTING_OLD };
@@ -55,7 +55,7 @@ type
     vp: vp_t;
     tag: tag_t;
     status: status_t;
-    expiring: boolean;
+    age: age_t;
   end;
 
   slice_state_t: record
@@ -84,7 +84,7 @@ type
     target: array [slice_t] of boolean;
     waiting: array [slice_t] of boolean;
     status: array [slice_t] of status_t;
-    expiring: array [slice_t] of boolean;
+    age: array [slice_t] of age_t;
     bound: boolean;
   end;
 
@@ -206,14 +206,14 @@ begin
     switch o.op
     case QUERY:
       m.status := FOUND;
-      m.expiring := slices[s].table[j].age = EXPIRING;
+      m.age := slices[s].table[j].age;
     case INSTALL:
       m.status := PRESENT;
     case DELETE:
       m.status := DONE;
       clear_slot(s, j);
-    case DELETE_IF_EXPIRING:
-      if slices[s].table[j].age = EXPIRING then
+    case DELETE_IF_IDLE:
+      if slices[s].table[j].age = OLD | slices[s].table[j].age = EXPIRING then
         m.status := DONE;
         clear_slot(s, j);
       else
@@ -306,7 +306,7 @@ begin
       flight[t].target[s] := target[s];
       flight[t].waiting[s] := false;
       undefine flight[t].status[s];
-      undefine flight[t].expiring[s];
+      undefine flight[t].age[s];
     endfor;
   endif;
 end;
@@ -356,7 +356,7 @@ begin
   case WRITING_EGRESS: return EGRESS_WRITE;
   case INSTALLING, REINSTALLING: return INSTALL;
   case DELETING: return DELETE;
-  case CONDITIONAL: return DELETE_IF_EXPIRING;
+  case CONDITIONAL: return DELETE_IF_IDLE;
   case SETTING_OLD: return SET_OLD;
   endswitch;
 end;
@@ -390,7 +390,7 @@ procedure conclude(t: tag_t; v: vp_t);
 var
   target: array [slice_t] of boolean;
   found: boolean;
-  all_expiring: boolean;
+  idle: boolean;
 begin
   switch flight[t].step
 
@@ -412,21 +412,21 @@ begin
         start_step(t, WRITING_EGRESS, target);
       endif;
     else
-      all_expiring := forall s: slice_t do
-        answered_by(t, s, FOUND) -> flight[t].expiring[s]
+      idle := forall s: slice_t do
+        answered_by(t, s, FOUND) -> (flight[t].age[s] = OLD | flight[t].age[s] = EXPIRING)
       endforall;
 
       -- a report whose copy has gone ends here
       if !found then
         close_entry(t);
-      elsif all_expiring then
+      elsif idle then
         for s: slice_t do
           target[s] := answered_by(t, s, FOUND);
         endfor;
         start_step(t, CONDITIONAL, target);
       else
         for s: slice_t do
-          target[s] := answered_by(t, s, FOUND) & flight[t].expiring[s];
+          target[s] := answered_by(t, s, FOUND) & flight[t].age[s] = EXPIRING;
         endfor;
         start_step(t, SETTING_OLD, target);
       endif;
@@ -618,7 +618,7 @@ ruleset s: slice_t do
       flight[t].waiting[s] := false;
       flight[t].status[s] := m.status;
       if m.status = FOUND then
-        flight[t].expiring[s] := m.expiring;
+        flight[t].age[s] := m.age;
         if isundefined(flight[t].vp) then
           flight[t].vp := m.vp;
         endif;

@@ -17,7 +17,7 @@ type
   half_t: 0..1;
 
   age_t: enum { FREE, FRESH, OLD, EXPIRING };
-  op_t: enum { INSTALL, DELETE, DELETE_IF_EXPIRING };
+  op_t: enum { INSTALL, DELETE, DELETE_IF_IDLE };
   phase_t: enum { WAITING, READING, AGE_READ, AGE_DATA, DECIDED };
   input_t: enum { IDLE_SLOT, LOOKUP_0, LOOKUP_1 };
   arrival_t: enum { NO_OPERATION, INSTALL_0, INSTALL_1, DELETE_0, DELETE_1, CONDITIONAL_0, CONDITIONAL_1 };
@@ -72,7 +72,7 @@ var
   pending: operation_t;
   sweep: sweep_t;
   stays_hit: array [key_t] of boolean;
-  hit_since_expiring: array [slot_t] of boolean;
+  hit_since_step: array [slot_t] of boolean;
 
 function bank_of(j: slot_t): bank_t;
 begin
@@ -160,8 +160,8 @@ begin
       truth[pending.slot].valid := true;
       truth[pending.slot].key := pending.key;
     else
-      assert pending.op != DELETE_IF_EXPIRING | !hit_since_expiring[pending.slot]
-        "conditional delete removes a copy that was hit";
+      assert pending.op != DELETE_IF_IDLE | !hit_since_step[pending.slot]
+        "DELETE_IF_IDLE removes a copy hit after its last sweep step";
       undefine truth[pending.slot];
       truth[pending.slot].valid := false;
       stays_hit[pending.key] := false;
@@ -214,7 +214,7 @@ begin
   else
     undefine hit_write_slot;
   endif;
-  if i6_hit & pending.present & pending.op = DELETE_IF_EXPIRING
+  if i6_hit & pending.present & pending.op = DELETE_IF_IDLE
      & (pending.phase = AGE_READ | pending.phase = AGE_DATA) & pending.slot = i6_slot then
     pending.hit_in_window := true;
   endif;
@@ -240,9 +240,9 @@ begin
     assert !stays_hit[i5.key] | hit "key stopped hitting without a delete";
     if hit then
       stays_hit[i5.key] := true;
-      hit_since_expiring[i6_slot] := true;
+      hit_since_step[i6_slot] := true;
       i6_hit := true;
-      if pending.present & pending.op = DELETE_IF_EXPIRING
+      if pending.present & pending.op = DELETE_IF_IDLE
          & (pending.phase = AGE_READ | pending.phase = AGE_DATA) & pending.slot = i6_slot then
         pending.hit_in_window := true;
       endif;
@@ -252,7 +252,7 @@ begin
   -- I5 of the engine's slot: decide, or go on to the age read
   if i5.engine & pending.present & pending.phase = READING then
     decide_from_read(i5.data);
-    if pending.op = DELETE_IF_EXPIRING & pending.changes then
+    if pending.op = DELETE_IF_IDLE & pending.changes then
       pending.phase := AGE_READ;
       pending.hit_in_window := false;
     else
@@ -263,7 +263,7 @@ begin
 
   -- age read data registered: conditional delete decided once
   if pending.present & pending.phase = AGE_DATA then
-    if pending.age_seen != EXPIRING | pending.hit_in_window
+    if !(pending.age_seen = OLD | pending.age_seen = EXPIRING) | pending.hit_in_window
        | (hit_write & hit_write_slot = pending.slot) then
       pending.changes := false;
     endif;
@@ -290,7 +290,9 @@ begin
       case OLD: sweep.stepped[h] := EXPIRING;
       else sweep.stepped[h] := age_before[j];
       endswitch;
-      sweep.written_since[h] := false;
+      -- The read returns the old age under a hit write in the same cycle, so
+      -- that write starts the mask, or the step would overwrite the hit.
+      sweep.written_since[h] := writing & writing_slot = j;
     endfor;
     sweep.reading := false;
     sweep.holding := true;
@@ -319,8 +321,9 @@ begin
       j := sweep.word * 2 + h;
       if !sweep.written_since[h] & sweep.stepped[h] != age_before[j] then
         age[j] := sweep.stepped[h];
-        if sweep.stepped[h] = EXPIRING & !(hit_write & hit_write_slot = j) & !(i6_hit & i6_slot = j) then
-          hit_since_expiring[j] := false;
+        -- a hit that the step did not read counts as after it
+        if !(writing & writing_slot = j) & !(hit_write & hit_write_slot = j) & !(i6_hit & i6_slot = j) then
+          hit_since_step[j] := false;
         endif;
       endif;
     endfor;
@@ -397,7 +400,7 @@ begin
     switch arrival
     case INSTALL_0, INSTALL_1: pending.op := INSTALL;
     case DELETE_0, DELETE_1: pending.op := DELETE;
-    else pending.op := DELETE_IF_EXPIRING;
+    else pending.op := DELETE_IF_IDLE;
     endswitch;
     switch arrival
     case INSTALL_0, DELETE_0, CONDITIONAL_0: pending.key := 0;
@@ -414,7 +417,7 @@ startstate "after the table clear"
     ram[j].valid := false;
     truth[j].valid := false;
     age[j] := FREE;
-    hit_since_expiring[j] := false;
+    hit_since_step[j] := false;
   endfor;
   clear_stage(i3);
   clear_stage(i4);
