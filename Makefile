@@ -58,13 +58,13 @@ $(SLICE)/5_detail_place.png: $(SLICE)/5_detail_place.odb flow/epm_slice/picture.
 
 # slice: clock tree and repair at both corners
 route: $(SLICE)/9_final.gds route-picture
-$(SLICE)/6_clock_tree.inputs: $(SLICE)/5_detail_place.odb $(LIBRARY) flow/epm_slice/clock_tree.tcl constraints/epm_slice.sdc
+$(SLICE)/6_clock_tree.inputs: $(SLICE)/5_detail_place.odb $(LIBRARY) flow/epm_slice/clock_tree.tcl flow/epm_slice/figures.tcl constraints/epm_slice.sdc
 $(SLICE)/6_clock_tree.odb: $(SLICE)/6_clock_tree.inputs
 	$(OPENROAD) flow/epm_slice/clock_tree.tcl > $(SLICE)/6_clock_tree.log
 	@grep -E '^((SS|FF) (max|min)|cells|ungated)' $(SLICE)/6_clock_tree.log
 
 # slice: routing
-$(SLICE)/7_global_route.inputs: $(SLICE)/6_clock_tree.odb $(LIBRARY) flow/epm_slice/global_route.tcl constraints/epm_slice.sdc
+$(SLICE)/7_global_route.inputs: $(SLICE)/6_clock_tree.odb $(LIBRARY) flow/epm_slice/global_route.tcl flow/epm_slice/figures.tcl constraints/epm_slice.sdc
 $(SLICE)/7_global_route.odb: $(SLICE)/7_global_route.inputs
 	$(OPENROAD) flow/epm_slice/global_route.tcl > $(SLICE)/7_global_route.log
 	@grep -E '^((SS|FF) (max|min)|cells|Total )' $(SLICE)/7_global_route.log
@@ -75,7 +75,7 @@ $(SLICE)/8_detail_route.odb: $(SLICE)/8_detail_route.inputs
 	@grep -E 'violations|^Total wire length' $(SLICE)/8_detail_route.log | tail -3
 
 # slice: fill, final database, netlist and GDS
-$(SLICE)/9_final.inputs: $(SLICE)/8_detail_route.odb $(LIBRARY) flow/epm_slice/final.tcl constraints/epm_slice.sdc
+$(SLICE)/9_final.inputs: $(SLICE)/8_detail_route.odb $(LIBRARY) flow/epm_slice/final.tcl flow/epm_slice/figures.tcl constraints/epm_slice.sdc
 $(SLICE)/9_final.odb: $(SLICE)/9_final.inputs
 	$(OPENROAD) flow/epm_slice/final.tcl > $(SLICE)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|utilization|width)' $(SLICE)/9_final.log
@@ -104,12 +104,30 @@ early: early-slice
 early-slice: $(SLICE)/5_detail_place.odb
 	signoff run signoff/epm_slice.toml --early $<
 
-# bench on the RTL
-bench:
-	signoff run signoff/epm_slice.toml --only lock,design,bench
+# bench, coverage and mutants on the RTL, at both levels
+CHECK := build/check
+.PHONY: bench function-top function-slice own-checks
 
-# the suite that CI runs
-test: place check-floorplan check-floorplan-fails early
+bench:
+	signoff run signoff/epm_top.toml --only lock,design,bench --out $(CHECK)/bench
+
+function-top:
+	signoff run signoff/epm_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK)/function_top
+
+function-slice:
+	signoff run signoff/epm_slice.toml --only lock,design,bench,coverage,mutants --out $(CHECK)/function_slice
+
+own-checks: xcheck xcheck-fails scan-flush scan-flush-fails
+
+# The suite that CI runs: the function checks of both levels beside the flow through
+# placement, the floorplan check, the early sign-off of both levels and our own checks.
+test:
+	$(MAKE) -j 3 --output-sync=target function-top function-slice flow-checks
+
+.PHONY: flow-checks
+flow-checks:
+	$(MAKE) place check-floorplan check-floorplan-fails
+	$(MAKE) early own-checks
 
 # protocol models, outside CI
 model:
