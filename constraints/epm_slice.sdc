@@ -68,6 +68,10 @@ set test_outputs [get_ports {scan_out*}]
 set_input_delay {*}$outside -min -30 $data_inputs
 set_output_delay {*}$outside -min -30 [all_outputs]
 
+# The top's inputs leave a register in the strip (at least 35 ps clock to output at FF) and pass
+# at least one repeater, so they arrive no earlier than 10 ps after the mean even with the offset.
+set_input_delay {*}$outside -min 10 $top_inputs
+
 if {$mode eq "shift"} {
   # shift: every port at 40% of the period
   set_input_delay {*}$outside -max 4000 $data_inputs
@@ -84,9 +88,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 580 $egress_outputs
 
   # broadcast, upstream, credits and reset, west edge
-  # Registered at both ends across up to 1 mm of repeated top wiring, so the slice keeps only
-  # its pin buffer and pin register: 120 ps for inputs, 180 ps for outputs.
-  set_input_delay {*}$outside -max 850 $top_inputs
+  # Registered at both ends across up to 1 mm of repeated top wiring. The slice keeps 220 ps
+  # for its pin buffer, hold delay and pin register, and 180 ps for outputs.
+  set_input_delay {*}$outside -max 750 $top_inputs
   set_output_delay {*}$outside -max 790 $top_outputs
 
   # test ports at 40% of the period

@@ -42,7 +42,7 @@ output_ns = [-0.03, 0.58]
 [[timing.port]]
 name = ["bc_*", "up_*", "crd_*", "core_rst_n"]
 modes = ["func", "capture"]
-input_ns = [-0.03, 0.85]
+input_ns = [0.01, 0.75]
 output_ns = [-0.03, 0.79]
 
 [[timing.port]]
@@ -75,3 +75,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched by location"
+
+# fixed zero bits of the E-TAG: the TPID's zero bits and the two reserved bits
+[[allow]]
+what = "constant_output"
+names = ["eg_res_etag[30]", "eg_res_etag[31]", "eg_res_etag[54]", "eg_res_etag[55]", "eg_res_etag[57]", "eg_res_etag[58]", "eg_res_etag[60]", "eg_res_etag[61]", "eg_res_etag[62]"]
+reason = "the E-TAG's TPID zero bits and reserved bits are zero by the standard format"
+
+[[allow]]
+what = "constant_output"
+names = ["up_type[2]"]
+reason = "the four upstream message types use codes 0 to 3"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_data[41]"]
+reason = "bit 41 of the broadcast data is reserved in every operation's format"
