@@ -68,5 +68,5 @@ $(TOP)/5_clock_trunk.odb: $(TOP)/5_clock_trunk.inputs
 	@grep -E '^(trunk|sink)' $(TOP)/5_clock_trunk.log
 
 early: early-top
-early-top: $(TOP)/4_place.odb
+early-top: $(TOP)/4_place.odb slice-views
 	signoff run signoff/epm_top.toml --early $<
