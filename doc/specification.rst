@@ -302,9 +302,9 @@ A pipe port gets the top's budget plus 50 ps for the top's port buffer and up to
      - 580
      - top's 400 and 500, plus 80
    * - ``bc_*``, ``up_ready``, ``crd_lrn``, ``core_rst_n``
-     - 850
+     - 750
      -
-     - the slice keeps 120 ps for its pin buffer and register; the top keeps 820 ps for its register and the hops
+     - the slice keeps 220 ps for its pin buffer, hold delay and register; the top keeps 720 ps for its register and the hops
    * - ``up_*``, ``crd_ig``, ``crd_eg``
      -
      - 790
@@ -314,7 +314,9 @@ A pipe port gets the top's budget plus 50 ps for the top's port buffer and up to
      - 40% of the period
      - as at the top
 
-The minimum delay of every slice port is -30 ps, which covers the clock offset either way.
+The minimum delay of every slice port is -30 ps, which covers the clock offset either way, except for the inputs from the top.
+These leave a register in the strip (at least 35 ps from clock to output at FF) and pass at least one repeater, so their minimum is +10 ps.
+The first routed slice missed hold on these inputs by up to 84 ps with a minimum of -30 ps and a maximum of 850 ps, because the hold delay did not fit in the 120 ps that the slice then kept (run record "Slice clock tree and routing").
 
 Power
 ~~~~~
