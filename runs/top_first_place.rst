@@ -39,3 +39,7 @@ The top's cell count is about 2.5 times the planned 16,000, mostly storage that 
 Global routing of this database with the slices' M6 reservation as abstract obstructions took 29 minutes and ended congested.
 The router widens each obstruction band and blocks M7 above the slices too, so the reserved tracks cannot be used as drawn.
 Routing of the top is not done yet.
+
+The bumps stand on a 40 um pitch for each rail on M9, the two rails offset by 20 um, with M7 strap pairs every 5.36 um.
+The flow's own static analysis at TT, with about 57 mW in each slice, read 0.53% on VDD and 0.73% on VSS at the top's cells, against the top's 1.5%.
+It puts each slice's current on a single node, so it is an estimate; sign-off's own IR check has not run on the top.

@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something.
+Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's, DRC the router's markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``slice_pending_depth`` (depth 4)
+     - slice
+     - detailed placement
+     - -1.5
+     - -5.3
+     - not repaired
+     -
+     -
+     - 49.3% of 108 x 216 um, 17,168 cells
+   * - ``slice_pending_depth`` (depth 8)
+     - slice
+     - detailed placement
+     - -2.4
+     - -12.8
+     - not repaired
+     -
+     -
+     - 53% of 108 x 216 um, 22,806 cells
+   * - ``slice_route``
+     - slice
+     - GDS and a whole sign-off run
+     - -30.7
+     - -1,168
+     - -71.7 (-83.6 at SS)
+     - 0
+     - 0
+     - 55.5% of 108 x 216 um, 29,218 cells
+   * - ``top_first_place``
+     - top
+     - detailed placement
+     - -489
+     - -535,827
+     - +37.3
+     - congested (trial)
+     -
+     - 1003.5 x 236.0 um, 39,393 cells
+   * - ``top_place_closed``
+     - top
+     - detailed placement
+     - +0.09
+     - 0
+     - +10.7
+     -
+     -
+     - 1003.3 x 236.0 um, 38,543 cells
