@@ -191,6 +191,10 @@ package epm_ref_pkg;
     key_t keys [2][256][3];
     int vps [2][256][3];
 
+    // Ages follow installs, deletes and sweep steps. No hit is tracked, so they are exact only for
+    // copies that no lookup has hit.
+    logic [1:0] ages [2][256][3];
+
     function void clear();
       for (int bank = 0; bank < 2; bank++) begin
         for (int index = 0; index < 256; index++) begin
@@ -198,6 +202,7 @@ package epm_ref_pkg;
             valid[bank][index][slot] = 0;
             keys[bank][index][slot] = '0;
             vps[bank][index][slot] = 0;
+            ages[bank][index][slot] = AGE_FREE;
           end
         end
       end
@@ -259,6 +264,40 @@ package epm_ref_pkg;
       return 1;
     endfunction
 
+    // every code of a half word
+    function bit age_half_equals(input int word, input int half, input logic [31:0] read_ages);
+      int bank;
+      int index;
+      bank = word / 32;
+      for (int position = 0; position < 4; position++) begin
+        index = (word % 32) * 8 + half * 4 + position;
+        if (read_ages[8 * position + 6 +: 2] != AGE_FREE) return 0;
+        for (int slot = 0; slot < 3; slot++) begin
+          if (read_ages[8 * position + 2 * slot +: 2] != ages[bank][index][slot]) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // one sweep step of a word; the count of copies reported
+    function int sweep_word(input int word);
+      int bank;
+      int index;
+      int reports;
+      bank = word / 32;
+      reports = 0;
+      for (int position = 0; position < 8; position++) begin
+        index = (word % 32) * 8 + position;
+        for (int slot = 0; slot < 3; slot++) begin
+          if (valid[bank][index][slot]) begin
+            ages[bank][index][slot] = age_step(ages[bank][index][slot]);
+            if (ages[bank][index][slot] == AGE_EXPIRING) reports++;
+          end
+        end
+      end
+      return reports;
+    endfunction
+
     // answer status; bank is where the key stands afterwards
     function logic [2:0] install(input key_t key, input int vp, output int bank);
       int held_vp;
@@ -277,6 +316,7 @@ package epm_ref_pkg;
           valid[bank][index][slot] = 1;
           keys[bank][index][slot] = key;
           vps[bank][index][slot] = vp;
+          ages[bank][index][slot] = AGE_FRESH;
           return ST_DONE;
         end
       end
@@ -288,6 +328,7 @@ package epm_ref_pkg;
         for (int slot = 0; slot < 3; slot++) begin
           if (valid[bank][bucket(key, bank)][slot] && keys[bank][bucket(key, bank)][slot] == key) begin
             valid[bank][bucket(key, bank)][slot] = 0;
+            ages[bank][bucket(key, bank)][slot] = AGE_FREE;
             return ST_DONE;
           end
         end

@@ -2447,7 +2447,109 @@ module epm_tb;
                      events_seen[$].bound, events_seen[$].slice, events_seen[$].vp, vp));
     expect_register(REG_FREE_COUNT, free_before, "FREE_COUNT after a reused VP");
     wait_cycles(200);
+    age_outside_lag();
     finish_test();
+  endtask
+
+  // Copies in slices 0 and 2 whose LAG mask moved to slice 3: the top's query finds no copy, so
+  // the sweep steps them to expiring and reports them on every pass. Each group of three keys
+  // shares one bucket pair, and its third key takes slot 1 of the bank-0 bucket, at place 6 and
+  // place 3 of one bank-0 word. Neither slice has swept before, so both pointers start at word 0,
+  // and the sweep runs in spans that end a few words into a pass.
+  task automatic age_outside_lag();
+    localparam int LAG = 30;
+    localparam int INTERVAL = 16;
+    localparam logic [7:0] SWEPT = 8'h05;
+    int deltas [$];
+    int keys [$];
+    int bases [2];
+    int words [$];
+    int halves [$];
+    int reports [SLICES];
+    int aged_before;
+    logic [31:0] drops;
+    logic [41:0] read_data;
+    logic [41:0] unused;
+
+    // bank-0 word in 16..31, bank-1 words in 32..47, all away from where a span ends
+    for (int delta = 1; delta < (1 << 22) && deltas.size() < 2; delta++) begin
+      if (bucket_index0(delta) == 0 && bucket_index1(delta) == 0) deltas.push_back(delta);
+    end
+    forever begin
+      bases[0] = fresh_key(LAG);
+      if (bucket_index0(bases[0]) % 8 == 6 && bucket_index0(bases[0]) / 8 >= 16 && bucket_index1(bases[0]) / 8 < 16) break;
+    end
+    forever begin
+      bases[1] = fresh_key(LAG);
+      if (bucket_index0(bases[1]) == bucket_index0(bases[0]) - 3 && bucket_index1(bases[1]) / 8 < 16
+          && bucket_index1(bases[1]) != bucket_index1(bases[0])) break;
+    end
+    words.push_back(age_word(0, int'(bucket_index0(bases[0]))));
+    halves.push_back(1);
+    words.push_back(words[0]);
+    halves.push_back(0);
+    foreach (bases[group]) begin
+      words.push_back(age_word(1, int'(bucket_index1(bases[group]))));
+      halves.push_back(int'(bucket_index1(bases[group]) % 8) / 4);
+    end
+
+    // bank 0 on the ties, so the third key of a group takes slot 1 of the bank-0 bucket
+    set_lag_mask(LAG, SWEPT);
+    foreach (bases[group]) begin
+      keys.push_back(bases[group]);
+      foreach (deltas[index]) keys.push_back(bases[group] ^ deltas[index]);
+    end
+    foreach (keys[index]) begin
+      command_ok(OP_INSTALL, 8'h00, 32'(keys[index]), 32'(12'hC00 + index), unused);
+      install_model(keys[index], 12'hC00 + index);
+    end
+    foreach (bases[group]) begin
+      int index;
+      int slot;
+      if (tables[0].locate(keys[3 * group + 2], index, slot) != 0 || slot != 1)
+        fail($sformatf("bench: key %0h expected in slot 1 of its bank-0 bucket", keys[3 * group + 2]));
+    end
+    set_lag_mask(LAG, 8'h08);
+    drain_events();
+    aged_before = event_totals[EV_AGED_OUT];
+    for (int slice = 0; slice < SLICES; slice++) reports[slice] = 0;
+
+    // old after the first pass, expiring after the second and still expiring after the third
+    for (int pass = 1; pass <= 3; pass++) begin
+      longint start;
+      start = cycle;
+      command_ok(OP_SET_SWEEP, SWEPT, 32'h0, 32'(INTERVAL), unused);
+      wait_cycles(64 * INTERVAL - int'(cycle - start) + (pass == 1 ? 8 * INTERVAL : 0));
+      command_ok(OP_SET_SWEEP, SWEPT, 32'h0, 32'h0, unused);
+      wait_cycles(100);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!SWEPT[slice]) continue;
+        foreach (words[read]) begin
+          bit repeated;
+          repeated = 0;
+          for (int earlier = 0; earlier < read; earlier++) repeated |= words[earlier] == words[read];
+          if (!repeated) reports[slice] += tables[slice].sweep_word(words[read]);
+        end
+        foreach (words[read]) begin
+          command_ok(OP_READ_AGE, 8'h01 << slice, 32'(words[read] + 64 * halves[read]), 32'h0, read_data);
+          if (!tables[slice].age_half_equals(words[read], halves[read], read_data[31:0]))
+            fail($sformatf("slice %0d age word %0d half %0d reads %08h after %0d sweep passes", slice, words[read],
+                           halves[read], read_data[31:0], pass));
+        end
+        command_ok(OP_READ_COUNTER, 8'h01 << slice, 32'(COUNTER_EXPIRING_SENT), 32'h0, read_data);
+        if (int'(read_data[31:0]) != reports[slice])
+          fail($sformatf("slice %0d sent %0d expiring reports after %0d sweep passes, expected %0d", slice,
+                         int'(read_data[31:0]), pass, reports[slice]));
+      end
+    end
+
+    // Both sweeps run in step, so the second report of a key may find the first one's exchange
+    // in flight. None of the exchanges finds a copy, so nothing ages out.
+    reg_read(REG_COUNT_REPORT_DROP, drops);
+    if (int'(drops) > reports[0])
+      fail($sformatf("COUNT_REPORT_DROP is %0d for %0d reports of each slice", drops, reports[0]));
+    drain_events();
+    if (event_totals[EV_AGED_OUT] != aged_before) fail("a key whose LAG mask holds no copy aged out");
   endtask
 
   // every LAG mask, port, bucket bank, egress lane and counter, on every slice
