@@ -29,7 +29,7 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 | cells as placed | about 26,000 slice, 16,000 top | slice 29,218 routed; top 38,543 placed | `slice_route`; `top_place_closed` |
 | scan chains | at most 400 flops | slice 12 chains of 359; top 20 core and 1 fabric chain declared, not yet stitched | `slice_pending_depth` |
 | coverage | 90% lines and branches | top 97.3% and 96.2%; slice 98.1% and 96.9% | sign-off function runs, 9df02d4 |
-| mutants | 26 of 30, 14 of 20 | top 27 and 16; slice 24 and 15 after the aging change (26 and 15 before it) | sign-off function runs, b3ba3c1 and 9df02d4 |
+| mutants | 26 of 30, 14 of 20 | top 27 and 16; slice 26 and 15 | sign-off function runs, b3ba3c1 (top) and a9741c1 (slice) |
 | DRC, LVS | the kit's decks | slice clean (no marker outside the stock classes); top not routed | `slice_route` |
 
 ## Status
@@ -38,14 +38,13 @@ Closed:
 - the specification, interface and review table; both protocol models (the message model is cut at 300 s)
 - the whole RTL of both levels at full size: 8 slices of 7 macros, 56 macros in all
 - the bench: twelve runs from the specification, passing on the RTL, with the throughput and latency figures
-- bench, coverage and mutants at the top level
+- bench, coverage and mutants at both levels
 - the slice through routing and GDS, with static drop, DRC, LVS and routing clean
 - the top placed at 1.0 GHz with setup met, on its designed floorplan
 - our own checks: the four-state reset simulation and the scan flush of the placed slice, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 - the slice's setup after extraction (-30.7 ps) and the hold of its top-port inputs; the slice is being rebuilt on the current RTL with the re-split budgets
-- the slice's mutants after the aging change (24 of 30)
 - the slice outline for 52% routed utilization, and RTL freeze
 - the top's scan stitching, clock tree, routing (the router cannot use the slices' reserved M6 tracks as drawn), views of the routed slice, flat timing across the levels
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
