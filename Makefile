@@ -119,6 +119,16 @@ function-slice:
 
 own-checks: xcheck xcheck-fails scan-flush scan-flush-fails
 
+# Every level from RTL to its furthest stage, then the whole sign-off of each and our own checks.
+# It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: route own-checks
+	$(MAKE) top-place SLICE_DB=$(SLICE)/9_final.odb
+	status=0; \
+	signoff run signoff/epm_slice.toml --out $(CHECK)/signoff_slice || status=1; \
+	signoff run signoff/epm_top.toml --out $(CHECK)/signoff_top || status=1; \
+	exit $$status
+
 # The suite that CI runs: the function checks of both levels beside the flow through
 # placement, the floorplan check, the early sign-off of both levels and our own checks.
 test:
