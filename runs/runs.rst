@@ -43,6 +43,15 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 0
      - 55.5% of 108 x 216 um, 29,218 cells
+   * - ``slice_route`` (rebuild)
+     - slice
+     - GDS
+     - -25.0
+     - -1,277
+     - -12.7 (+4.0 at SS)
+     - 0
+     - 0
+     - 55.6% of 108 x 216 um, 29,588 cells
    * - ``top_first_place``
      - top
      - detailed placement

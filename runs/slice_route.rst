@@ -186,3 +186,37 @@ At global route the same path met by 20.5 ps, and extraction then found 17.8 fF 
 A repair on extracted wires after detailed routing, or a setup margin sized to this gap, is the next step, together with a rebuild on the current RTL.
 
 Not run: the ``--record`` run, the check-floorplan script on the routed database (it passed on the placed one), and any flat timing with the top.
+
+Rebuild on the current RTL with the re-split budgets
+----------------------------------------------------
+
+The slice was built again from RTL to GDS (``make route``, 8 threads, 66 minutes, most of it detailed routing) on the RTL with the ``DELETE_IF_IDLE`` aging rule, with the top-port inputs' minimum delay at +10 ps and maximum at 750 ps.
+The figures are the flow's own final report on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routed slice
+     - Rebuild
+   * - setup WNS / TNS at SS
+     - -30.7 / -1,167.8 ps
+     - -25.0 / -1,277.2 ps
+   * - hold at SS
+     - -81.1 ps
+     - +4.0 ps
+   * - hold at FF
+     - -71.2 ps
+     - -12.7 ps (one endpoint)
+   * - cells without taps or fill
+     - 29,218
+     - 29,588
+   * - utilization
+     - 55.5%
+     - 55.6%
+   * - router markers
+     - 0
+     - 0
+
+The hold misses on the top-port inputs are gone apart from one endpoint at FF.
+Setup still misses after extraction, as in the first build, because the estimated wires at global route are 12 to 17% lighter than extracted ones on the learn key's fan-out; a repair pass on extracted wires after routing is the next step.

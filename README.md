@@ -18,15 +18,15 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice routed: setup -30.7 ps at SS; top placed: setup +0.09 ps at SS | `slice_route`, RTL before e1876ef; `top_place_closed`, eefb6bc |
-| hold, SS and FF | no negative slack | slice routed: -83.6 ps at SS, -71.7 ps at FF on the top-port inputs (budgets re-split since) | `slice_route` |
+| core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice routed: setup -25.0 ps at SS (flow's final report); top placed: setup +0.09 ps at SS | `slice_route` rebuild, 30f1d6a; `top_place_closed`, eefb6bc |
+| hold, SS and FF | no negative slack | slice routed: +4.0 ps at SS, -12.7 ps at FF on one endpoint (flow's final report) | `slice_route` rebuild, 30f1d6a |
 | ingress latency | at most 8 cycles | 7 | bench `workload`, b3ba3c1 |
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
-| slice utilization | 52% | 55.5% routed on 108 by 216 um (112.32 um wide gives 51.3%) | `slice_route` |
+| slice utilization | 52% | 55.6% routed on 108 by 216 um (112.32 um wide gives 51.4%) | `slice_route` rebuild, 30f1d6a |
 | SLVT share | at most 32% of cells | slice 10.7% placed; top 8.2% placed | `slice_pending_depth`; `top_place_closed` |
 | static IR drop | 0.5% slice, 1.5% top | slice 0.31% (sign-off); top 0.53% VDD and 0.73% VSS, the flow's own estimate at placement | `slice_route`; `top_first_place` |
-| cells as placed | about 26,000 slice, 16,000 top | slice 29,218 routed; top 38,543 placed | `slice_route`; `top_place_closed` |
+| cells as placed | about 26,000 slice, 16,000 top | slice 29,588 routed; top 38,543 placed | `slice_route` rebuild; `top_place_closed` |
 | scan chains | at most 400 flops | slice 12 chains of 359; top 20 core and 1 fabric chain declared, not yet stitched | `slice_pending_depth` |
 | coverage | 90% lines and branches | top 97.3% and 96.2%; slice 98.1% and 96.9% | sign-off function runs, 9df02d4 |
 | mutants | 26 of 30, 14 of 20 | top 27 and 16; slice 26 and 15 | sign-off function runs, b3ba3c1 (top) and a9741c1 (slice) |
@@ -44,7 +44,7 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
-- the slice's setup after extraction (-30.7 ps) and the hold of its top-port inputs; the slice is being rebuilt on the current RTL with the re-split budgets
+- the slice's setup after extraction (-25.0 ps at SS) and one hold endpoint at FF (-12.7 ps); no repair after routing yet
 - the slice outline for 52% routed utilization, and RTL freeze
 - the top's scan stitching, clock tree, routing (the router cannot use the slices' reserved M6 tracks as drawn), views of the routed slice, flat timing across the levels
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
