@@ -70,7 +70,10 @@ set_output_delay {*}$outside -min -30 [all_outputs]
 
 # The top's inputs leave a register in the strip (at least 35 ps clock to output at FF) and pass
 # at least one repeater, so they arrive no earlier than 10 ps after the mean even with the offset.
-set_input_delay {*}$outside -min 10 $top_inputs
+# Shift keeps the plain minimum, which the scan limits ask for on every port.
+if {$mode ne "shift"} {
+  set_input_delay {*}$outside -min 10 $top_inputs
+}
 
 if {$mode eq "shift"} {
   # shift: every port at 40% of the period

@@ -220,3 +220,16 @@ The figures are the flow's own final report on extracted wires.
 
 The hold misses on the top-port inputs are gone apart from one endpoint at FF.
 Setup still misses after extraction, as in the first build, because the estimated wires at global route are 12 to 17% lighter than extracted ones on the learn key's fan-out; a repair pass on extracted wires after routing is the next step.
+
+A sign-off run of the timing, logic and layout groups on the rebuild gave these misses, and everything else in those groups passed (size, structure, equiv, placement, parasitics, electrical, corners, crossings, grid, macros, exceptions, constrained, clocks, power, ir):
+
+::
+
+   FAIL  slack  setup/func/SS: -0.024997 ns, learn_key[15]$_DFF_P_/QN to u_learn_queue.key[0][84]$_DFF_P_/D; 118 of 9652 endpoints miss
+                hold/func/FF: -0.013161 ns, scan_in[9] to u_upstream.queue_data[6][31]$_DFFE_PP_/SI; 1 of 9652 endpoints miss
+   FAIL  rtl    registers: 121 of 4158 registers' next states differ from the RTL: u_learn_queue.key[1][0], ...
+   FAIL  sdc    input_delay/shift: bc_addr[0], bc_addr[10], bc_addr[11] and 58 more: [0.01, 4] ns (min at most 0)
+
+The ``sdc`` miss came from the +10 ps minimum on the top-port inputs, which shift mode must not take; the constraints now set it in the functional and capture modes only, and the early check passes.
+The ``rtl`` miss is not explained yet.
+Gate simulation, DRC and LVS were not run on the rebuild.
