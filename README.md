@@ -39,12 +39,13 @@ Closed:
 - the whole RTL of both levels at full size: 8 slices of 7 macros, 56 macros in all
 - the bench: twelve runs from the specification, passing on the RTL, with the throughput and latency figures
 - bench, coverage and mutants at both levels
-- the slice through routing and GDS, with static drop, DRC, LVS and routing clean
+- the slice through routing and GDS; on the first routed slice static drop, DRC, LVS and routing were clean at sign-off, and on the rebuild structure, equivalence, electrical, clocks, power and drop pass
 - the top placed at 1.0 GHz with setup met, on its designed floorplan
 - our own checks: the four-state reset simulation and the scan flush of the placed slice, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
-- the slice's setup after extraction (-25.0 ps at SS) and one hold endpoint at FF (-12.7 ps); no repair after routing yet
+- the slice's setup after extraction (-25.0 ps at SS) and one scan-input hold endpoint at FF (-13.2 ps); no repair after routing yet
+- the rtl check on the rebuilt slice reports 121 learn-queue registers as different, not yet explained; gate simulation, DRC and LVS not yet run on the rebuild
 - the slice outline for 52% routed utilization, and RTL freeze
 - the top's scan stitching, clock tree, routing (the router cannot use the slices' reserved M6 tracks as drawn), views of the routed slice, flat timing across the levels
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
