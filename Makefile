@@ -74,8 +74,14 @@ $(SLICE)/8_detail_route.odb: $(SLICE)/8_detail_route.inputs
 	$(OPENROAD) flow/epm_slice/detail_route.tcl > $(SLICE)/8_detail_route.log
 	@grep -E 'violations|^Total wire length' $(SLICE)/8_detail_route.log | tail -3
 
+# slice: repair on extracted wires, and the changed nets rerouted
+$(SLICE)/8_repair.inputs: $(SLICE)/8_detail_route.odb $(LIBRARY) flow/epm_slice/route_repair.tcl flow/epm_slice/figures.tcl constraints/epm_slice.sdc
+$(SLICE)/8_repair.odb: $(SLICE)/8_repair.inputs
+	$(OPENROAD) flow/epm_slice/route_repair.tcl > $(SLICE)/8_repair.log
+	@grep -E '^((SS|FF) (max|min)|repair:)' $(SLICE)/8_repair.log
+
 # slice: fill, final database, netlist and GDS
-$(SLICE)/9_final.inputs: $(SLICE)/8_detail_route.odb $(LIBRARY) flow/epm_slice/final.tcl flow/epm_slice/figures.tcl constraints/epm_slice.sdc
+$(SLICE)/9_final.inputs: $(SLICE)/8_repair.odb $(LIBRARY) flow/epm_slice/final.tcl flow/epm_slice/figures.tcl constraints/epm_slice.sdc
 $(SLICE)/9_final.odb: $(SLICE)/9_final.inputs
 	$(OPENROAD) flow/epm_slice/final.tcl > $(SLICE)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|utilization|width)' $(SLICE)/9_final.log

@@ -464,6 +464,17 @@ module epm_top
   // The top's own chains are inserted by the flow, so they read 0 here.
   assign scan_out[OWN_SCAN_CHAINS-1:0] = '0;
 
+  // E-TAG zero bits
+  // The TPID's zero bits and the reserved bits leave a slice from tie cells, so the slice's
+  // timing model has no arc for them. They are driven here instead.
+  localparam logic [63:0] ETAG_ZERO_BITS = 64'h76C0_0000_C000_0000;
+
+  logic [SLICES*64-1:0] slice_etag;
+
+  for (genvar p = 0; p < SLICES; p++) begin : gen_etag
+    assign eg_res_etag[p*64 +: 64] = slice_etag[p*64 +: 64] & ~ETAG_ZERO_BITS;
+  end
+
   // slice 0
   epm_slice u_slice_0 (
     .core_clk     (core_clk),
@@ -484,7 +495,7 @@ module epm_top
     .eg_dei       (eg_dei[0]),
     .eg_res_valid (eg_res_valid[0]),
     .eg_res_hit   (eg_res_hit[0]),
-    .eg_res_etag  (eg_res_etag[0*64 +: 64]),
+    .eg_res_etag  (slice_etag[0*64 +: 64]),
     .eg_res_lag   (eg_res_lag[0*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[0]),
     .bc_op        (bc_op),
@@ -523,7 +534,7 @@ module epm_top
     .eg_dei       (eg_dei[1]),
     .eg_res_valid (eg_res_valid[1]),
     .eg_res_hit   (eg_res_hit[1]),
-    .eg_res_etag  (eg_res_etag[1*64 +: 64]),
+    .eg_res_etag  (slice_etag[1*64 +: 64]),
     .eg_res_lag   (eg_res_lag[1*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[1]),
     .bc_op        (bc_op),
@@ -562,7 +573,7 @@ module epm_top
     .eg_dei       (eg_dei[2]),
     .eg_res_valid (eg_res_valid[2]),
     .eg_res_hit   (eg_res_hit[2]),
-    .eg_res_etag  (eg_res_etag[2*64 +: 64]),
+    .eg_res_etag  (slice_etag[2*64 +: 64]),
     .eg_res_lag   (eg_res_lag[2*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[2]),
     .bc_op        (bc_op),
@@ -601,7 +612,7 @@ module epm_top
     .eg_dei       (eg_dei[3]),
     .eg_res_valid (eg_res_valid[3]),
     .eg_res_hit   (eg_res_hit[3]),
-    .eg_res_etag  (eg_res_etag[3*64 +: 64]),
+    .eg_res_etag  (slice_etag[3*64 +: 64]),
     .eg_res_lag   (eg_res_lag[3*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[3]),
     .bc_op        (bc_op),
@@ -640,7 +651,7 @@ module epm_top
     .eg_dei       (eg_dei[4]),
     .eg_res_valid (eg_res_valid[4]),
     .eg_res_hit   (eg_res_hit[4]),
-    .eg_res_etag  (eg_res_etag[4*64 +: 64]),
+    .eg_res_etag  (slice_etag[4*64 +: 64]),
     .eg_res_lag   (eg_res_lag[4*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[4]),
     .bc_op        (bc_op),
@@ -679,7 +690,7 @@ module epm_top
     .eg_dei       (eg_dei[5]),
     .eg_res_valid (eg_res_valid[5]),
     .eg_res_hit   (eg_res_hit[5]),
-    .eg_res_etag  (eg_res_etag[5*64 +: 64]),
+    .eg_res_etag  (slice_etag[5*64 +: 64]),
     .eg_res_lag   (eg_res_lag[5*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[5]),
     .bc_op        (bc_op),
@@ -718,7 +729,7 @@ module epm_top
     .eg_dei       (eg_dei[6]),
     .eg_res_valid (eg_res_valid[6]),
     .eg_res_hit   (eg_res_hit[6]),
-    .eg_res_etag  (eg_res_etag[6*64 +: 64]),
+    .eg_res_etag  (slice_etag[6*64 +: 64]),
     .eg_res_lag   (eg_res_lag[6*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[6]),
     .bc_op        (bc_op),
@@ -757,7 +768,7 @@ module epm_top
     .eg_dei       (eg_dei[7]),
     .eg_res_valid (eg_res_valid[7]),
     .eg_res_hit   (eg_res_hit[7]),
-    .eg_res_etag  (eg_res_etag[7*64 +: 64]),
+    .eg_res_etag  (slice_etag[7*64 +: 64]),
     .eg_res_lag   (eg_res_lag[7*LAG_W +: LAG_W]),
     .bc_valid     (bc_valid[7]),
     .bc_op        (bc_op),

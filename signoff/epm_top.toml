@@ -86,3 +86,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after global placement"
+
+# fixed E-TAG bits
+[[allow]]
+what = "constant_output"
+names = ["eg_res_etag[30]", "eg_res_etag[31]", "eg_res_etag[54]", "eg_res_etag[55]",
+  "eg_res_etag[57]", "eg_res_etag[58]", "eg_res_etag[60]", "eg_res_etag[61]", "eg_res_etag[62]",
+  "eg_res_etag[94]", "eg_res_etag[95]", "eg_res_etag[118]", "eg_res_etag[119]", "eg_res_etag[121]",
+  "eg_res_etag[122]", "eg_res_etag[124]", "eg_res_etag[125]", "eg_res_etag[126]",
+  "eg_res_etag[158]", "eg_res_etag[159]", "eg_res_etag[182]", "eg_res_etag[183]",
+  "eg_res_etag[185]", "eg_res_etag[186]", "eg_res_etag[188]", "eg_res_etag[189]",
+  "eg_res_etag[190]", "eg_res_etag[222]", "eg_res_etag[223]", "eg_res_etag[246]",
+  "eg_res_etag[247]", "eg_res_etag[249]", "eg_res_etag[250]", "eg_res_etag[252]",
+  "eg_res_etag[253]", "eg_res_etag[254]", "eg_res_etag[286]", "eg_res_etag[287]",
+  "eg_res_etag[310]", "eg_res_etag[311]", "eg_res_etag[313]", "eg_res_etag[314]",
+  "eg_res_etag[316]", "eg_res_etag[317]", "eg_res_etag[318]", "eg_res_etag[350]",
+  "eg_res_etag[351]", "eg_res_etag[374]", "eg_res_etag[375]", "eg_res_etag[377]",
+  "eg_res_etag[378]", "eg_res_etag[380]", "eg_res_etag[381]", "eg_res_etag[382]",
+  "eg_res_etag[414]", "eg_res_etag[415]", "eg_res_etag[438]", "eg_res_etag[439]",
+  "eg_res_etag[441]", "eg_res_etag[442]", "eg_res_etag[444]", "eg_res_etag[445]",
+  "eg_res_etag[446]", "eg_res_etag[478]", "eg_res_etag[479]", "eg_res_etag[502]",
+  "eg_res_etag[503]", "eg_res_etag[505]", "eg_res_etag[506]", "eg_res_etag[508]",
+  "eg_res_etag[509]", "eg_res_etag[510]"]
+reason = "the E-TAG's TPID zero bits and reserved bits of every pipe are zero by the standard format, and the top drives them"

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # outline, twice as tall as wide
 # The width moves in steps of 4.32 um, which keeps the height on whole rows (0.27 um)
 # and on whole triples of M6 tracks (0.192 um), so the reserved tracks line up in every slice.
-set width 108.0
+set width 112.32
 set height [expr {2 * $width}]
 set margin 0.54
 initialize_floorplan -site $site \

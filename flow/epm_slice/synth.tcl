@@ -12,6 +12,14 @@ foreach file $macro_liberty {
 read_slang -I rtl --top epm_slice {*}$::env(RTL_FILES)
 hierarchy -check -top epm_slice
 
+# Register arrays become flops before the generic passes, which would merge their words
+# into wide registers under other names. Named per word, as the RTL has them, they pair
+# one to one in the equivalence checks.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, flat, without the kit's adder map
 synth -top epm_slice -flatten -noabc
 opt_clean -purge

@@ -14,6 +14,11 @@ hierarchy -check -top epm_top
 # net that they split. They are marked to keep before the first merge.
 yosys proc
 flatten
+
+# register arrays to flops, named per word as in the RTL
+memory_collect
+memory_map
+opt_clean
 set reset_copies {w:*_rst_n %ci1 t:$dff %i}
 splitcells {*}$reset_copies
 setattr -set keep 1 {*}$reset_copies
