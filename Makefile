@@ -129,7 +129,7 @@ own-checks: xcheck xcheck-fails scan-flush scan-flush-fails
 # It takes hours and runs outside CI.
 .PHONY: signoff
 signoff: route own-checks
-	$(MAKE) top-place SLICE_DB=$(SLICE)/9_final.odb
+	$(MAKE) top-route SLICE_DB=$(SLICE)/9_final.odb
 	status=0; \
 	signoff run signoff/epm_slice.toml --out $(CHECK)/signoff_slice || status=1; \
 	signoff run signoff/epm_top.toml --out $(CHECK)/signoff_top || status=1; \

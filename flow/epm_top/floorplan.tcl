@@ -101,6 +101,12 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
+  # The E-TAG's fixed bits are driven at the top, and stand over the slice pin of the same bit.
+  if {$x eq "" && [regexp {^eg_res_etag\[(\d+)\]$} $name -> bit]} {
+    set slice [lindex $slices [expr {$bit / 64}]]
+    set box [[$slice findITerm "eg_res_etag\[[expr {$bit % 64}]\]"] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  }
   if {$x ne ""} {
     place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $pin_size -force_to_die_boundary
   } elseif {[string match scan_* $name]} {

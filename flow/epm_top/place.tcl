@@ -144,7 +144,12 @@ foreach net [$block getNets] {
       set x [expr {[lindex [[lindex $slices $k] getOrigin] 0] - $gap / 2}]
       set inst [repeater repeater_${base}_gap$k $x $y]
       [$inst findITerm A] connect $upstream
-      set upstream [hop_net ${base}_gap$k]
+      # The last hop ends in the strip, where repair may buffer it.
+      if {$k == 0} {
+        set upstream [odb::dbNet_create $block ${base}_gap$k]
+      } else {
+        set upstream [hop_net ${base}_gap$k]
+      }
       [$inst findITerm Y] connect $upstream
     }
     foreach iterm $others {

@@ -30,10 +30,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # Twenty-two pairs to a slice pitch, placed so that a pair stands in every gap. The rails reach
 # a strap of their net within about 3 um, which keeps their own drop under 0.5% in the strip.
 # Over the slices the same straps meet the slices' M6 supply pins.
-set m7_pitch [expr {$pitch / 22}]
+# pdngen snaps the spacing to the manufacturing grid, so pitch and spacing are snapped down first.
+set m7_pitch [expr {floor(1000 * $pitch / 22) / 1000}]
+set m7_spacing [expr {floor(1000 * ($m7_pitch / 2 - 0.544)) / 1000}]
 set first_gap [expr {[lindex $slice_x 0] - ($pitch - $slice_width)}]
 set m7_offset [expr {fmod($first_gap + 1.0 - $core_x, $m7_pitch)}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 # M8 and M9, power only
 # Each net has a 1.6 um strap every 8 um, so a 16 um bump pad lies over two straps of its net.

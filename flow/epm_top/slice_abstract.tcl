@@ -7,19 +7,6 @@ file mkdir $views
 
 write_abstract_lef -bloat_occupied_layers $views/epm_slice.full.lef
 
-# reserved M6 tracks
-# Every third M6 track from the slice's origin (y = 0.016 + 0.192 k) belongs to the top.
-# The bloated M6 obstruction is cut into bands between those tracks. Each band stops one
-# spacing (0.032 um) short of a reserved wire, so the two tracks between stay covered.
-set die [$block getDieArea]
-set width [expr {[$die xMax] / 1000.0}]
-set height [expr {[$die yMax] / 1000.0}]
-set bands {}
-for {set track 0.016} {$track < $height} {set track [expr {$track + 0.192}]} {
-  lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$track + 0.048}] $width [expr {min($track + 0.144, $height)}]]
-}
-set open_tracks [expr {int(($height - 0.016) / 0.192) + 1}]
-
 # supply pins
 # The slice's supply pins are its straps on the highest supply layer, so the shapes
 # below it (rails, lower straps, vias) are left out of the pins.
@@ -33,6 +20,43 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 puts "supply pins on $supply_layer"
+
+# reserved M6 tracks
+# Every third M6 track from the slice's origin (y = 0.016 + 0.192 k) belongs to the top.
+# The bloated M6 obstruction is replaced by one stripe of wire width on each of the two
+# tracks between. A wider band would take the wide-metal spacing of 0.072 um, which covers
+# the reserved track beside it, and the routers would find no track open. Tracks that carry
+# a supply strap are left to the strap's pin, since the top's vias land on it.
+set die [$block getDieArea]
+set width [expr {[$die xMax] / 1000.0}]
+set height [expr {[$die yMax] / 1000.0}]
+set strap_tracks {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend strap_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set bands {}
+set strap_stripes 0
+for {set track 0.016} {$track < $height} {set track [expr {$track + 0.192}]} {
+  foreach offset {0.064 0.128} {
+    set centre [expr {$track + $offset}]
+    if {$centre + 0.016 > $height} {
+      continue
+    }
+    if {[expr {round($centre * 1000)}] in $strap_tracks} {
+      incr strap_stripes
+      continue
+    }
+    lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$centre - 0.016}] $width [expr {$centre + 0.016}]]
+  }
+}
+set open_tracks [expr {int(($height - 0.016) / 0.192) + 1}]
+puts "abstract: $strap_stripes M6 tracks left to supply pins"
 
 set input [open $views/epm_slice.full.lef r]
 set lines [split [read $input] \n]

@@ -6,7 +6,7 @@ TOP_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
 SLICE_DB ?= $(SLICE)/5_detail_place.odb
 export SLICE_DB
 
-.PHONY: top-synth top-floorplan top-place top-picture top-clock-plan slice-views early-top
+.PHONY: top-synth top-floorplan top-place top-picture top-clock-plan top-route top-route-picture slice-views early-top
 
 .PRECIOUS: $(TOP)/%.inputs
 $(TOP)/%.inputs: FORCE
@@ -70,3 +70,34 @@ $(TOP)/5_clock_trunk.odb: $(TOP)/5_clock_trunk.inputs
 early: early-top
 early-top: $(TOP)/4_place.odb slice-views
 	signoff run signoff/epm_top.toml --early $<
+
+# top: the strip's trees, balance against the slices, and repair
+top-route: $(TOP)/9_final.gds top-route-picture
+$(TOP)/6_clock_tree.inputs: $(TOP)/5_clock_trunk.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/clock_tree.tcl constraints/epm_top.sdc
+$(TOP)/6_clock_tree.odb: $(TOP)/6_clock_tree.inputs
+	$(TOP_OPENROAD) flow/epm_top/clock_tree.tcl > $(TOP)/6_clock_tree.log
+	@grep -E '^((SS|FF) (max|min)|balance|clock (SS|FF))' $(TOP)/6_clock_tree.log | tail -20
+
+# top: routing
+$(TOP)/7_global_route.inputs: $(TOP)/6_clock_tree.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/global_route.tcl constraints/epm_top.sdc
+$(TOP)/7_global_route.odb: $(TOP)/7_global_route.inputs
+	$(TOP_OPENROAD) flow/epm_top/global_route.tcl > $(TOP)/7_global_route.log
+	@grep -E '^((SS|FF) (max|min)|Total )' $(TOP)/7_global_route.log
+
+$(TOP)/8_detail_route.inputs: $(TOP)/7_global_route.odb flow/epm_top/detail_route.tcl
+$(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
+	$(TOP_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route.log
+	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
+
+# top: fill, final database, netlist, parasitics and GDS with the routed slice inside
+$(TOP)/9_final.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl constraints/epm_top.sdc
+$(TOP)/9_final.odb: $(TOP)/9_final.inputs
+	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
+	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log
+
+$(TOP)/9_final.gds: $(TOP)/9_final.odb $(SLICE)/9_final.gds flow/epm_top/stream.py
+	klayout -zz -r flow/epm_top/stream.py > $(TOP)/9_stream.log
+
+top-route-picture: $(TOP)/9_final.png
+$(TOP)/9_final.png: $(TOP)/9_final.odb flow/epm_top/picture.py
+	klayout -zz -rd stage_name=9_final -r flow/epm_top/picture.py

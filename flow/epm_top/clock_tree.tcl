@@ -1,0 +1,116 @@
+source flow/lib/platform.tcl
+source flow/lib/timing.tcl
+source flow/epm_slice/figures.tcl
+
+read_db build/epm_top/5_clock_trunk.odb
+set block [ord::get_db_block]
+read_libraries {SS FF}
+read_liberty -corner SS build/epm_slice_views/epm_slice_SS.lib
+read_liberty -corner FF build/epm_slice_views/epm_slice_FF.lib
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -clock -layer M5
+
+# strip trees
+# The trunk stands as placed. The tree builder is shown the strip root's output and the fabric
+# pin as its only clocks, so it builds the strip's trees, gated branches included, and leaves
+# the trunk and the slices' leaves alone.
+create_clock -name strip_root -period 1000 [get_pins clock_strip_leaf/Y]
+create_clock -name fabric_clk -period 4000 [get_ports fabric_clk]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+delete_clock [get_clocks strip_root]
+
+# the real clocks, propagated
+set ::clock_tree_built 1
+read_constraints constraints/epm_top.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# slices in pipe order
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "epm_slice"} {
+    regexp {(\d+)\D*$} [$inst getName] -> index
+    lappend slices [list $index [$inst getName]]
+  }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
+
+# the slice's own insertion delay at each corner, from its timing views
+proc slice_insertion {corner} {
+  set channel [open build/epm_slice_views/epm_slice_$corner.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> value]} {
+    error "no max_clock_tree_path in the slice's $corner view"
+  }
+  return [expr {1000 * $value}]
+}
+
+# The slices' registers must see the clock within 30 ps of the strip registers' mean arrival.
+proc clock_offsets {} {
+  global slices
+  set worst 0
+  foreach corner {SS FF} {
+    set strip [mean_clock_arrival core_clk $corner]
+    set insertion [slice_insertion $corner]
+    foreach slice $slices {
+      set pin [get_pins $slice/core_clk]
+      set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 + $insertion}]
+      set offset [expr {$arrival - $strip}]
+      puts [format "clock %s %s: slice registers %.1f ps, strip mean %.1f ps, offset %+.1f ps" $corner $slice $arrival $strip $offset]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+  }
+  return $worst
+}
+
+# balance
+# Each slice leaf, or the strip's root, gets the delay buffers that bring the offset nearest zero.
+set offset [clock_offsets]
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_per_buffer 20.0
+set count [expr {int(round(abs($offset) / $delay_per_buffer))}]
+if {$count > 0} {
+  if {$offset > 0} {
+    set branches [list [list clock_strip_leaf clock_strip_leaf/A]]
+  } else {
+    set branches [lmap slice $slices { list clock_leaf_[regexp -inline {\d+$} $slice] $slice/core_clk }]
+  }
+  foreach branch $branches {
+    lassign $branch name load
+    for {set step 0} {$step < $count} {incr step} {
+      set net [[[ord::get_db_block] findITerm $load] getNet]
+      insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [list $load] \
+        -buffer_name clock_delay_${name}_$step -net_name clock_delay_${name}_$step
+    }
+  }
+  puts "balance: $count delay buffers on [llength $branches] branches"
+  detailed_placement
+  estimate_parasitics -placement
+  clock_offsets
+}
+
+# repair against the tree, at both corners
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# figures
+estimate_parasitics -placement
+clock_offsets
+report_corners
+set report build/epm_top/6_clock_tree_timing.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_design_area
+
+write_db build/epm_top/6_clock_tree.odb

@@ -1,0 +1,47 @@
+source flow/lib/platform.tcl
+source flow/lib/timing.tcl
+source flow/epm_slice/figures.tcl
+
+read_db build/epm_top/8_detail_route.odb
+set block [ord::get_db_block]
+
+# fill, in each flavour
+set fillers {}
+foreach suffix [dict values $vt_suffix] {
+  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
+check_placement -verbose
+
+# supplies of the fill and the repair cells
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db build/epm_top/9_final.odb
+write_def build/epm_top/9_final.def
+write_verilog -remove_cells [concat $fillers $tap_cell] build/epm_top/9_final.v
+
+# timing on extracted wires, each corner read on its own, then the SDC
+read_libraries {SS FF}
+read_liberty -corner SS build/epm_slice_views/epm_slice_SS.lib
+read_liberty -corner FF build/epm_slice_views/epm_slice_FF.lib
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/epm_top/9_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner build/epm_top/9_final.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/epm_top.sdc
+set_propagated_clock [all_clocks]
+
+# figures
+set report build/epm_top/9_final_timing.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_corners
+report_design_area
+count_cells

@@ -1,0 +1,42 @@
+source flow/lib/platform.tcl
+source flow/lib/timing.tcl
+source flow/epm_slice/figures.tcl
+
+read_db build/epm_top/6_clock_tree.odb
+set block [ord::get_db_block]
+read_libraries {SS FF}
+read_liberty -corner SS build/epm_slice_views/epm_slice_SS.lib
+read_liberty -corner FF build/epm_slice_views/epm_slice_FF.lib
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# Signals reach M7. Over the slices M6 is open on every third track only, and M7 is free.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file build/epm_top/7_congestion.rpt -verbose
+
+# repair on routed wires
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints constraints/epm_top.sdc
+set_propagated_clock [all_clocks]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/epm_top/7_congestion_repaired.rpt -verbose
+check_placement -verbose
+repair_antennas -iterations 5
+check_antennas
+
+# figures
+estimate_parasitics -global_routing
+set report build/epm_top/7_global_route_timing.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+report_corners
+report_design_area
+
+write_db build/epm_top/7_global_route.odb
