@@ -175,5 +175,7 @@ scan-flush-fails: $(SLICE)/5_detail_place.odb
 	grep -q '^chain 7: .*, scan_out' build/checks/scan_flush_swap.log
 
 -include flow/epm_top/top.mk
+include flow/epm_top/scan.mk
+include flow/checks.mk
 
 FORCE:

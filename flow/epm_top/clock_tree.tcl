@@ -47,54 +47,88 @@ proc slice_insertion {corner} {
   if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> value]} {
     error "no max_clock_tree_path in the slice's $corner view"
   }
-  return [expr {1000 * $value}]
+  # the views' time unit is 1 ps
+  return $value
+}
+
+# arrival at a pin at one corner, mean of its early and late rise
+proc pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at $pin at $corner"
+  }
+  return [expr {($early + $late) / 2}]
 }
 
 # The slices' registers must see the clock within 30 ps of the strip registers' mean arrival.
 proc clock_offsets {} {
   global slices
-  set worst 0
+  set offsets {}
   foreach corner {SS FF} {
     set strip [mean_clock_arrival core_clk $corner]
     set insertion [slice_insertion $corner]
     foreach slice $slices {
-      set pin [get_pins $slice/core_clk]
-      set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 + $insertion}]
+      set arrival [expr {[pin_arrival $slice/core_clk $corner] + $insertion}]
       set offset [expr {$arrival - $strip}]
       puts [format "clock %s %s: slice registers %.1f ps, strip mean %.1f ps, offset %+.1f ps" $corner $slice $arrival $strip $offset]
-      if {abs($offset) > abs($worst)} {
-        set worst $offset
-      }
+      dict lappend offsets $slice $offset
     }
   }
-  return $worst
+  return $offsets
+}
+
+# delay buffer ahead of one load, kept beside it
+proc delay_before {load name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $load]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $output
+  $inst setDoNotTouch $kept
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  lassign [[$iterm getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
 }
 
 # balance
-# Each slice leaf, or the strip's root, gets the delay buffers that bring the offset nearest zero.
-set offset [clock_offsets]
-set delay_cell BUFx4_ASAP7_75t_L
+# Each round delays the strip's root, or the slice leaves, by the buffers that bring the mean
+# offset nearest zero, then measures again. A BUFx4 adds about 20 ps.
 set delay_per_buffer 20.0
-set count [expr {int(round(abs($offset) / $delay_per_buffer))}]
-if {$count > 0} {
-  if {$offset > 0} {
-    set branches [list [list clock_strip_leaf clock_strip_leaf/A]]
-  } else {
-    set branches [lmap slice $slices { list clock_leaf_[regexp -inline {\d+$} $slice] $slice/core_clk }]
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+  set offsets [clock_offsets]
+  set all [concat {*}[dict values $offsets]]
+  set mean [expr {([tcl::mathop::+ {*}$all]) / [llength $all]}]
+  set count [expr {int(round(abs($mean) / $delay_per_buffer))}]
+  puts [format "balance round %d: mean offset %+.1f ps, %d buffers" $round $mean $count]
+  if {$count == 0} {
+    break
   }
-  foreach branch $branches {
-    lassign $branch name load
+  if {$mean > 0} {
+    set loads {clock_strip_leaf/A}
+  } else {
+    set loads [lmap slice $slices { string cat $slice /core_clk }]
+  }
+  foreach load $loads {
     for {set step 0} {$step < $count} {incr step} {
-      set net [[[ord::get_db_block] findITerm $load] getNet]
-      insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [list $load] \
-        -buffer_name clock_delay_${name}_$step -net_name clock_delay_${name}_$step
+      delay_before $load clock_delay_[regsub -all {\W} $load _]_${round}_$step
+      incr inserted
     }
   }
-  puts "balance: $count delay buffers on [llength $branches] branches"
   detailed_placement
   estimate_parasitics -placement
-  clock_offsets
 }
+puts "balance: $inserted delay buffers"
 
 # repair against the tree, at both corners
 repair_design

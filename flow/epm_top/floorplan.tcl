@@ -152,4 +152,7 @@ set middle [expr {$die_height / 2}]
 west_pins $lower 2.0 [expr {$middle + 20}]
 west_pins $upper [expr {$middle + 24}] [expr {$die_height - 2}]
 
+# scan flops in place of plain ones
+source flow/epm_top/scan_swap.tcl
+
 write_db build/epm_top/2_floorplan.odb

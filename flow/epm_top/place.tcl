@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
 }
 puts "cells returned to the strip: $returned"
 
+# scan chains by location
+source flow/epm_top/scan_chains.tcl
+
 # port buffers
 # buffer_ports leaves out inputs under case analysis, so scan_mode and scan_en get theirs by name.
 set port_buffer BUFx4_ASAP7_75t_L

@@ -40,7 +40,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 
 # top: floorplan and power grid
 top-floorplan: $(TOP)/3_power_grid.odb
-$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(VIEWS)/epm_slice.lef $(VIEWS)/epm_slice_SS.lib $(LIBRARY) flow/epm_top/floorplan.tcl
+$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(VIEWS)/epm_slice.lef $(VIEWS)/epm_slice_SS.lib $(LIBRARY) flow/epm_top/floorplan.tcl flow/epm_top/scan_swap.tcl
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 	$(TOP_OPENROAD) flow/epm_top/floorplan.tcl > $(TOP)/2_floorplan.log
 	@grep -E '^die' $(TOP)/2_floorplan.log
@@ -51,10 +51,10 @@ $(TOP)/3_power_grid.odb: $(TOP)/3_power_grid.inputs
 
 # top: placement of the strip, port buffers and repeaters
 top-place: $(TOP)/4_place.odb top-picture
-$(TOP)/4_place.inputs: $(TOP)/3_power_grid.odb $(VIEWS)/epm_slice_SS.lib $(LIBRARY) flow/epm_top/place.tcl constraints/epm_top.sdc
+$(TOP)/4_place.inputs: $(TOP)/3_power_grid.odb $(VIEWS)/epm_slice_SS.lib $(LIBRARY) flow/epm_top/place.tcl flow/epm_top/scan_chains.tcl constraints/epm_top.sdc rtl/epm_pkg.sv
 $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 	$(TOP_OPENROAD) flow/epm_top/place.tcl > $(TOP)/4_place.log
-	@grep -E '^(repeaters|worst slack|tns|top cells)' $(TOP)/4_place.log
+	@grep -E '^(scan flops|repeaters|worst slack|tns|top cells)' $(TOP)/4_place.log
 
 top-picture: $(TOP)/4_place.png
 $(TOP)/4_place.png: $(TOP)/4_place.odb flow/epm_top/picture.py

@@ -23,11 +23,11 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 | ingress latency | at most 8 cycles | 7 | bench `workload`, b3ba3c1 |
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
-| slice utilization | 52% | 55.6% routed on 108 by 216 um (112.32 um wide gives 51.4%) | `slice_route` rebuild, 30f1d6a |
+| slice utilization | 52% | 51.4% on the 112.32 by 224.64 um outline, detailed-routed (own utilization check on the global-routed database) | `slice_route_112`, 96549cb |
 | SLVT share | at most 32% of cells | slice 10.7% placed; top 8.2% placed | `slice_pending_depth`; `top_place_closed` |
 | static IR drop | 0.5% slice, 1.5% top | slice 0.31% (sign-off); top 0.53% VDD and 0.73% VSS, the flow's own estimate at placement | `slice_route`; `top_first_place` |
 | cells as placed | about 26,000 slice, 16,000 top | slice 29,588 routed; top 38,543 placed | `slice_route` rebuild; `top_place_closed` |
-| scan chains | at most 400 flops | slice 12 chains of 359; top 20 core and 1 fabric chain declared, not yet stitched | `slice_pending_depth` |
+| scan chains | at most 400 flops | slice 12 chains of 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96, flushed with the slice chains (117 chains) on the placed top | `slice_pending_depth`; `slice_route_112` |
 | coverage | 90% lines and branches | top 97.3% and 96.2%; slice 98.1% and 96.9% | sign-off function runs, 9df02d4 |
 | mutants | 26 of 30, 14 of 20 | top 27 and 16; slice 26 and 15 | sign-off function runs, b3ba3c1 (top) and a9741c1 (slice) |
 | DRC, LVS | the kit's decks | slice clean (no marker outside the stock classes); top not routed | `slice_route` |
@@ -42,12 +42,14 @@ Closed:
 - the slice through routing and GDS; on the first routed slice static drop, DRC, LVS and routing were clean at sign-off, and on the rebuild structure, equivalence, electrical, clocks, power and drop pass
 - the top placed at 1.0 GHz with setup met, on its designed floorplan
 - our own checks: the four-state reset simulation and the scan flush of the placed slice, each seen to fail on a bad input
+- the top's scan chains, stitched by our own script after placement, and their flush with the slice chains (`make scan-flush-top`, seen to fail by `make scan-flush-top-fails`)
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
-- the slice's setup after extraction (-25.0 ps at SS) and one scan-input hold endpoint at FF (-13.2 ps); no repair after routing yet
-- the rtl check on the rebuilt slice reports 121 learn-queue registers as different, not yet explained; gate simulation, DRC and LVS not yet run on the rebuild
-- the slice outline for 52% routed utilization, and RTL freeze
-- the top's scan stitching, clock tree, routing (the router cannot use the slices' reserved M6 tracks as drawn), views of the routed slice, flat timing across the levels
+- the slice on its 112.32 by 224.64 um outline routes with no DRC marker but misses setup by 19.4 ps at SS after extraction; the repair stage after routing crashes in its incremental detailed route, so there is no final slice database, GDS or whole sign-off run on it yet
+- the rtl check's learn-queue differences were array words under flattened names; synthesis now keeps per-word names, not yet re-checked
+- RTL freeze (not declared) and the specification's derivation of the new outline and top die
+- the top's clock tree (scripted, first run stopped and fixed, not rerun), routing, fill and GDS stages (scripted, not yet run), views of the routed slice, flat timing and the per-slice clock arrival check (not yet written)
+- our own target checks (utilization, SLVT share, IR split, M6 reservation, gaps, placed cells) are in `make targets`, each seen to fail on a bad input by `make targets-fails`; they have not run on final databases, and the top's placed cells (about 38,400) are over the ceiling of 32,000, so the cells check will fail
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
 - the nine fixed zero bits of each slice's E-TAG leave from tie cells, so the slice's timing model has no arc for them
 - the kit-update ECO and the hand-off views
@@ -64,6 +66,8 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | the four-state reset simulation |
 | `make scan-flush` | the scan shift simulation through every chain of the placed slice |
+| `make scan-flush-top` | the scan shift simulation through every chain of the placed top, slice chains included |
+| `make targets` | our own checks of the targets that sign-off does not measure, on the final databases |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
 `build/` should be a link to a folder outside the checkout.
