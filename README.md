@@ -48,7 +48,7 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
 - the slice on its 112.32 by 224.64 um outline routes with no DRC marker but misses setup by 19.4 ps at SS after extraction; the repair stage after routing crashes in its incremental detailed route, so there is no final slice database, GDS or whole sign-off run on it yet
 - the rtl check's learn-queue differences were array words under flattened names; synthesis now keeps per-word names, not yet re-checked
 - RTL freeze (not declared) and the specification's derivation of the new outline and top die
-- the top's clock tree (scripted, first run stopped and fixed, not rerun), routing, fill and GDS stages (scripted, not yet run), views of the routed slice, flat timing and the per-slice clock arrival check (not yet written)
+- the top's clock tree: on views of the global-routed slice the balance leaves slice 0 at -21.3 ps at SS and +38.5 ps at FF against the strip mean, over the 30 ps budget at FF; its, routing, fill and GDS stages (scripted, not yet run), views of the routed slice, flat timing and the per-slice clock arrival check (not yet written)
 - our own target checks (utilization, SLVT share, IR split, M6 reservation, gaps, placed cells) are in `make targets`, each seen to fail on a bad input by `make targets-fails`; they have not run on final databases, and the top's placed cells (about 38,400) are over the ceiling of 32,000, so the cells check will fail
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
 - the nine fixed zero bits of each slice's E-TAG leave from tie cells, so the slice's timing model has no arc for them
