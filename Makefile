@@ -125,14 +125,16 @@ function-slice:
 
 own-checks: xcheck xcheck-fails scan-flush scan-flush-fails
 
-# Every level from RTL to its furthest stage, then the whole sign-off of each and our own checks.
-# It takes hours and runs outside CI.
+# Every level from RTL to GDS, then the whole sign-off of each level, the scan flush of the
+# final databases, flat timing and our own target checks. It takes hours and runs outside CI.
 .PHONY: signoff
 signoff: route own-checks
-	$(MAKE) top-route SLICE_DB=$(SLICE)/9_final.odb
+	$(MAKE) top-route slice-views SLICE_DB=$(SLICE)/9_final.odb
 	status=0; \
+	$(MAKE) scan-flush-top scan-flush-top-fails SLICE_DB=$(SLICE)/9_final.odb TOP_SCAN_DB=$(TOP)/9_final.odb || status=1; \
 	signoff run signoff/epm_slice.toml --out $(CHECK)/signoff_slice || status=1; \
 	signoff run signoff/epm_top.toml --out $(CHECK)/signoff_top || status=1; \
+	$(MAKE) -k targets targets-fails flat-timing flat-timing-fails || status=1; \
 	exit $$status
 
 # The suite that CI runs: the function checks of both levels beside the flow through
@@ -177,5 +179,6 @@ scan-flush-fails: $(SLICE)/5_detail_place.odb
 -include flow/epm_top/top.mk
 include flow/epm_top/scan.mk
 include flow/checks.mk
+include flow/epm_top/flat.mk
 
 FORCE:

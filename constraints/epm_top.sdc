@@ -1,10 +1,10 @@
-# epm_top constraints in ps and fF, for the mode in SIGNOFF_MODE (func by default)
+# epm_top constraints in ps and fF, for the mode in SIGNOFF_MODE (the flow's own mode by default)
 
-set mode func
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift capture}} {
+if {$mode ni {flow func shift capture}} {
   error "epm_top.sdc: unknown mode $mode"
 }
 
@@ -38,6 +38,13 @@ switch $mode {
     # capture mode: resets bypassed, clock gates open, functional paths at speed
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
+  }
+  flow {
+    # The flow leaves both test inputs free, so that repair buffers their nets and the chains get
+    # hold repair. They switch only at the shift rate (10 ns), so their setup gets ten cycles
+    # and their hold stays at the launch edge.
+    set_multicycle_path -setup 10 -from [get_ports {scan_mode scan_en}]
+    set_multicycle_path -hold 9 -from [get_ports {scan_mode scan_en}]
   }
 }
 

@@ -232,10 +232,43 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is twice as tall as wide, and its first outline is 108 by 216 um.
-The seven macros take 8,661 um2 (six 16.72 by 84 um macros and one 8.36 by 28 um register file).
-At ``PENDING_DEPTH`` 8 the placed standard cells bring the utilization, counted as standard cells, taps and macros over the core, to 53% (run record "Slice placement and the pending depth").
-The outline for 52% on the routed slice is set from the routed cell area, with the width in steps of 4.32 um, which keeps the height on whole rows (0.27 um) and on whole triples of M6 tracks.
+The slice is 112.32 by 224.64 um, twice as tall as wide, and its core is inset 0.54 um (two rows) from every edge.
+The outline is sized so that the routed slice comes to the specification's 52% utilization, counted as standard cells, taps and macros over the core, without fill or decap.
+
+We size it from the first routed slice on the earlier 108 by 216 um outline (run record "Slice clock tree and routing"), because only a routed slice includes the clock tree, the hold buffers and the repair cells.
+Its cells, taps and macros are divided by 52% to give the core, and the core, (w - 1.08) by (2w - 1.08) um with the inset, gives the width w.
+The width then moves in steps of 4.32 um, the smallest step that keeps the width on whole sites (0.054 um) and the height on whole rows (0.27 um) and on whole triples of M6 tracks (0.192 um).
+One step narrower, at 108.00 um, that slice routed at 55.5%, so the width is rounded up to 112.32 um.
+The rebuild on the current RTL (same run record, section "Rebuild on the current RTL with the re-split budgets") routed at 55.6% of the old core, which is 51.4% of the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - macros
+     - six of 16.72 x 84 um and one of 8.36 x 28 um, 8,661 um2
+   * - cells, taps and macros of the first routed slice
+     - 55.5% of its 106.92 x 214.92 um core, 12,753 um2 (4,093 um2 of cells and taps)
+   * - core for 52%
+     - 12,753 / 0.52 = 24,526 um2
+   * - width for that core
+     - 111.55 um
+   * - width on the 4.32 um step
+     - 26 x 4.32 = 112.32 um
+   * - height
+     - 2 x 112.32 = 224.64 um, or 832 rows of 0.27 um
+   * - M6 tracks
+     - 224.64 / 0.064 = 3,510, of which every third (1,170) is the top's
+   * - core
+     - 111.24 x 223.56 um (2,060 sites by 828 rows), 24,868.8144 um2
+   * - routed utilization expected
+     - 12,753 / 24,868.8 = 51.3%
+   * - outline area
+     - 112.32 x 224.64 = 25,231.5648 um2
+
+On this outline the slice placed at 49% and reached 51% after its clock tree and hold buffers (run record "Slice on the 112.32 by 224.64 um outline").
+Our own utilization check accepts the routed slice within 2 points of 52%.
 
 The four egress macros stand along the north edge as two mirrored pairs.
 Macros 0 and 1 face each other across the west channel and macros 2 and 3 across the east one, since the macros have all their pins on one edge.
@@ -246,32 +279,61 @@ The age macro stands in the band between the halves, with the sweep, the broadca
 
 Ingress pins lie on the south edge on M5, egress pins on the north edge on M5, the top's ports on the west edge and the scan pins on the south edge.
 The slice routes on M1 to M6.
-M6 is horizontal with a pitch of 0.064 um, so the slice's 216 um hold 3,375 M6 tracks, and every third one, 1,125 in all, is left to the top.
+M6 is horizontal with a pitch of 0.064 um, and every third track is left to the top.
 The slice's origin sits on a multiple of 0.192 um (three M6 pitches), so the reserved tracks line up across every slice.
 The grid has M1 and M2 rails, M5 straps at 1.08 um over the logic and denser over the age macro, and M6 straps that avoid the reserved tracks and are the slice's supply pins.
 
 Top
 ~~~
 
-The top is one row of eight slices in one orientation on a pitch of 117.888 um, the largest multiple of 0.192 um that leaves a gap of at most 10 um (9.888 um).
-The gaps to the south, north and east die edges are 9.984 um.
-The strip west of slice 0 is 50.4 um wide, so the die is 1003.5 by 236.0 um.
+The top is one row of eight slices in one orientation, with the shared logic in a strip west of slice 0.
+The slice pitch is the largest multiple of 0.192 um that leaves a gap of at most 10 um, 637 x 0.192 = 122.304 um, so the gaps between slices are 9.984 um.
+The channels to the south, north and east die edges are the largest multiple of 0.192 um within 10 um, 52 x 0.192 = 9.984 um.
+The strip is sized so that the top's logic as synthesized fills 40% of it over the whole die height, because placement pads each cell by a site on both sides, and scan, the clock tree and repair add cells.
+Slice 0 stands one gap east of the strip, on the next multiple of 0.192 um, which for the top's logic puts it at 58.752 um and makes the strip 48.768 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west to east
+     - Width (um)
+   * - strip
+     - 48.768
+   * - gap between the strip and slice 0
+     - 9.984
+   * - slices 0 to 6 at their pitch
+     - 7 x 122.304 = 856.128
+   * - slice 7
+     - 112.32
+   * - channel to the east edge
+     - 9.984
+   * - die
+     - 1037.184
+
+The die is as tall as a slice and its south and north channels, 9.984 + 224.64 + 9.984 = 244.608 um, and its area is 1037.184 x 244.608 = 253,703.503872 um2.
 Ingress ports of pipe p lie on the south edge under slice p and egress ports on the north edge above it, so a pipe's port wiring stays within 10 um.
 The AHB, clock and reset ports and the top's own scan ports lie on the west edge.
 
 The broadcast and upstream nets cross the slices on the reserved M6 tracks.
-Over slice 0 they are 7 upstream channels of 51 wires, a broadcast of 58 and the reset, 416 nets on 1,125 tracks (37%).
+Over slice 0 they are 7 upstream channels of 51 wires, a broadcast of 58 and the reset, 416 nets in all (run record "First placement of the top"), which take 36% of the slice's 1,170 reserved tracks.
 They are repeated only in the gaps, one hop for each slice pitch.
-An LVT BUFx12f repeater with 118 um of M6 takes 52 ps at SS, an RVT BUFx8 about 69 ps, so the eight hops to slice 7 take about 420 ps (run record "First placement of the top").
+On the first placement, at the earlier pitch of 117.888 um, an LVT BUFx12f repeater in each gap took 52 ps a hop at SS on M6 (run record "First placement of the top"), so the eight hops to slice 7 take about 420 ps.
 
 Clocking
 --------
 
-``core_clk`` enters on the west edge and runs in a balanced trunk placed by our own script.
-Four buffers take it along the south channel to the middle of the row, and an H-tree over the gaps feeds every slice's clock pin, with a branch of the same length and buffer count to the strip's root.
-Every slice pin and the strip root see nine buffers and 980 um of wire, and the trunk's arrivals at its leaves differ by about 12 ps at SS and FF.
+``core_clk`` enters on the west edge and runs in a trunk and H-tree that our own script places before the tree builder runs, because the tree builder balances only within a tap net.
+Four BUFx16f buffers, one a slice pitch, take the clock along the south channel to the centre of the tree under slice 3.
+The H-tree goes one pitch to each first branch, one more to each second, one more to each third and half a pitch to each leaf, which stands in the gap west of its slice and drives the wire up that gap to the slice's clock pin.
+The strip's root has its own branch of the same lengths and buffer count, ending in the gap west of slice 0 at the height of the slice clock pins.
+So every slice pin and the strip root see nine buffers, and from the centre every path runs 3.5 pitches (428.064 um) along the south channel before it turns north.
+The tree builder then builds the strip's trees from the strip root, gated branches included, and the ``fabric_clk`` tree, which stays in the strip.
+It leaves the trunk and the slice leaves as placed.
+
 Every slice's registers must see the clock within 30 ps of the mean arrival at the strip's registers, at SS and FF, because the top's port budgets count from that mean.
-``fabric_clk`` stays in the strip.
+A slice's register arrival is the arrival at its clock pin plus the slice's own insertion delay, which is read from the slice's timing view at each corner.
+After the strip's trees are built, the offsets of every slice are measured at both corners.
+Delay buffers then go ahead of the strip root when the slices are late, or ahead of every slice's clock pin when they are early, and the offsets are measured again, in at most three rounds.
 
 Budgets
 -------
@@ -323,9 +385,9 @@ Power
 
 The static IR drop is limited to 2% of the supply on each rail in all, because the drops of the levels add.
 The slice takes 0.5% and the top 1.5%.
-A slice draws about 57 mW (32 mW in its macros, by the estimates of 5 mW for each 256x128 macro and 2 mW for the 64x64 one, and about 25 mW of logic), and the top's own logic about 21 mW, so the block draws about 0.48 W over 0.237 mm2, or 2.1 W/mm2.
+A slice draws about 57 mW (32 mW in its macros, by the estimates of 5 mW for each 256x128 macro and 2 mW for the 64x64 one, and about 25 mW of logic), and the top's own logic about 21 mW, so the block draws about 0.48 W over its 0.254 mm2 die, or 1.9 W/mm2.
 Drop on the thin M9 grows with power density and with the square of the bump pitch.
-From a reading of 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart, the top's 1.5% allows 50 x sqrt(1.5/1.3 x 1.6/2.1) = 47 um, and the bumps are set at 40 um for each rail, the two rails offset by 20 um.
+From a reading of 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart, the top's 1.5% allows 50 x sqrt(1.5/1.3 x 1.6/1.9) = 49 um, and the bumps are set at 40 um for each rail, the two rails offset by 20 um.
 
 Size
 ~~~~
@@ -386,8 +448,41 @@ All other flip-flops use synchronous reset, because ASAP7 has no scan flip-flop 
 The synchronized core reset drives only the slices' reset pins, one net repeated in the gaps, and a registered copy for each unit of the top, so that no copy drives more than a few hundred flip-flops.
 Each slice registers it once more at its pin, so the top's units and the slices leave reset at the same edge.
 In test, ``scan_mode`` bypasses the reset synchronizers and opens the clock gates through their test pin, and ``scan_en`` selects shift.
-Chains hold at most 400 flip-flops and never mix clock domains.
-The chain counts are fixed in ``epm_pkg``, and every slice chain has its own top ports.
+Chains hold at most 400 flip-flops, and every chain runs on one clock.
+The chain counts are declared in ``epm_pkg``, and each level's chains are stitched by our own script after placement.
+The flip-flops of one clock are ordered in a snake over bands of 10 rows, west to east and back, and the snake is cut into chains of nearly equal length (the top's differ by one at most, and the slice's last chain takes what is left).
+No chain ends on the first stage of a synchronizer.
+The slice has none, and at the top they are the first stages of ``epm_sync`` and any flip-flop whose data comes only from flip-flops of the other clock, so the last flip-flop of a chain that is not one of them is moved to its end.
+The flip-flops of ``epm_reset_sync`` have an asynchronous clear, which no ASAP7 scan flip-flop has, so they stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains in ``epm_pkg``
+     - Flip-flops a chain
+   * - slice
+     - ``core_clk``
+     - 12 (``SLICE_SCAN_CHAINS``)
+     - at most 359
+   * - top
+     - ``core_clk``
+     - 20 (``TOP_CORE_SCAN_CHAINS``)
+     - 368 to 369
+   * - top
+     - ``fabric_clk``
+     - 1 (``TOP_FABRIC_SCAN_CHAINS``)
+     - 96
+
+The slice's lengths are those of the placed slice at ``PENDING_DEPTH`` 8 (run record "Slice placement and the pending depth"), and the top's those of the placed top.
+The top's scan ports carry 117 chains, its own 21 and the 12 of each slice, so every slice chain has its own top ports.
+
+The tester holds ``scan_mode`` for a whole test and changes ``scan_en`` only between a shift and a capture, with at least ten core clock periods of idle clock on each side, which is one shift period at 100 MHz.
+Sign-off times each mode with both inputs held by case analysis, so it never times a change of either.
+The layout flow, however, runs in a mode of its own in which both inputs are free, because repair neither buffers a net held constant nor repairs hold on the shift paths behind it.
+In that mode the paths from both inputs get ten cycles for setup and keep hold at the launch edge, a multicycle that rests only on the tester's protocol above.
+No testbench checks that protocol, since the bench and the scan flush hold ``scan_en`` constant through each shift.
 
 Wrappers
 ~~~~~~~~

@@ -23,10 +23,10 @@ read_constraints constraints/epm_slice.sdc
 set_propagated_clock [all_clocks]
 
 # repair on routed wires
-# Extraction after detailed routing read slews up to 12% above these estimates, so slew and
-# capacitance keep 20% in hand, and setup 5 ps.
+# Extraction after detailed routing read slews up to 12% above these estimates and setup
+# 23 ps below them (run slice_route_112), so slew and capacitance keep 20% in hand, and setup 25 ps.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 15
 
 # repaired cells legal and rerouted

@@ -22,81 +22,78 @@ set_propagated_clock [all_clocks]
 puts "before repair"
 report_corners
 
-# pins and places of every net, to find the wires that the repair breaks
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-set pins_before [net_pins]
+# setup by threshold swaps alone
+# The Vt flavours of a cell share their footprint and pins, so a swap keeps every wire as routed
+# and needs no new routing. A full repair, with new cells and every wire routed again from the
+# guides, runs only when the swaps leave setup or hold short.
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-
-# repair on extracted wires
-# New and resized nets have no extracted wires, so setup keeps 5 ps in hand and hold 5 ps.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-
-# Only new and resized cells move. The rest are locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net whose pins changed or moved are rerouted
-set pins_after [net_pins]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-set added 0
-set resized 0
+repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -skip_last_gasp
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    incr resized
+    error "threshold swaps added $name"
+  }
+  set before [dict get $cells_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_(L|R|SL)$} $before {}] ne [regsub {_(L|R|SL)$} $after {}]} {
+      error "threshold swaps changed $name from $before to $after"
+    }
+    incr swapped
   }
 }
-puts "repair: $added cells added, $resized resized, $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file build/epm_slice/8_repair_congestion.rpt
+puts "repair: $swapped cells swapped to a faster flavour"
+puts "after swaps"
+report_corners
 
-detailed_route -output_drc build/epm_slice/8_repair_drc.rpt -verbose 1
+set setup [expr {1e12 * [sta::worst_slack_scene SS max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene FF min]}]
+if {$setup < 0 || $hold < 0} {
+  # full repair on extracted wires
+  # New and resized nets have no extracted wires, so setup and hold keep 5 ps in hand.
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5
+
+  # Only new and resized cells move. The rest are locked while they are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file build/epm_slice/8_repair_congestion.rpt
+
+  # An incremental detailed route around the changed nets broke a neighbour's connection and then
+  # crashed (run slice_route_112), so every signal wire is destroyed and the router starts again
+  # from the guides, the changed nets' guides renewed by the incremental global route.
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "repair: full repair with $added cells added, every wire routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc build/epm_slice/8_repair_drc.rpt -verbose 1
+}
 check_antennas
 
 write_db build/epm_slice/8_repair.odb

@@ -80,11 +80,11 @@ proc clock_offsets {} {
 }
 
 # delay buffer ahead of one load, kept beside it
-proc delay_before {load name} {
+proc delay_before {load name master} {
   set block [ord::get_db_block]
   set iterm [$block findITerm $load]
   set net [$iterm getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   set inst [$iterm getInst]
@@ -101,27 +101,41 @@ proc delay_before {load name} {
 }
 
 # balance
-# Each round delays the strip's root, or the slice leaves, by the buffers that bring the mean
-# offset nearest zero, then measures again. A BUFx4 adds about 20 ps.
-set delay_per_buffer 20.0
+# The delay buffers and the slices' trees scale differently between the corners, so each round
+# centres the whole spread of offsets, both corners and every slice, on zero rather than their
+# mean. A BUFx4 adds about 20 ps and a BUFx2 about 12 ps. The strip's root is delayed when the
+# slices are late, and every slice pin when they are early.
+set coarse 20.0
+set fine 12.0
 set inserted 0
 for {set round 0} {$round < 3} {incr round} {
   set offsets [clock_offsets]
   set all [concat {*}[dict values $offsets]]
-  set mean [expr {([tcl::mathop::+ {*}$all]) / [llength $all]}]
-  set count [expr {int(round(abs($mean) / $delay_per_buffer))}]
-  puts [format "balance round %d: mean offset %+.1f ps, %d buffers" $round $mean $count]
-  if {$count == 0} {
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  set middle [expr {($low + $high) / 2}]
+  set coarse_count [expr {int(abs($middle) / $coarse)}]
+  set rest [expr {abs($middle) - $coarse_count * $coarse}]
+  set fine_count [expr {$rest > $fine / 2 ? 1 : 0}]
+  if {$rest > ($coarse + $fine) / 2} {
+    set coarse_count [expr {$coarse_count + 1}]
+    set fine_count 0
+  }
+  puts [format "balance round %d: offsets %+.1f to %+.1f ps, %d BUFx4 and %d BUFx2" $round $low $high $coarse_count $fine_count]
+  if {$coarse_count + $fine_count == 0} {
     break
   }
-  if {$mean > 0} {
+  if {$middle > 0} {
     set loads {clock_strip_leaf/A}
   } else {
     set loads [lmap slice $slices { string cat $slice /core_clk }]
   }
   foreach load $loads {
-    for {set step 0} {$step < $count} {incr step} {
-      delay_before $load clock_delay_[regsub -all {\W} $load _]_${round}_$step
+    set masters [concat [lrepeat $coarse_count BUFx4_ASAP7_75t_L] [lrepeat $fine_count BUFx2_ASAP7_75t_L]]
+    set step 0
+    foreach master $masters {
+      delay_before $load clock_delay_[regsub -all {\W} $load _]_${round}_$step $master
+      incr step
       incr inserted
     }
   }

@@ -58,7 +58,7 @@ pdngen
 # bumps
 # Power enters at bumps on M9, each rail on a 40 um square lattice and the two rails offset by
 # half a lattice step in x and y. Scaled from a measured 1.3% at 1.6 W/mm2 and a 50 um pitch,
-# the top's estimated 2.1 W/mm2 allows 47 um for its 1.5% share; 40 um leaves a quarter in hand.
+# the top's estimated 1.9 W/mm2 allows 49 um for its 1.5% share; 40 um leaves a quarter in hand.
 # Each bump is a 16 um pad, and its pins are the parts of its own rail's M9 straps under the pad.
 set bump_pitch 40.0
 set pad 16.0

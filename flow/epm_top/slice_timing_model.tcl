@@ -15,7 +15,12 @@ set tree_built [expr {$clock_loads < [llength [all_registers]] / 2}]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[[lindex [$block getInsts] 0] isPlaced]} {
+# A routed slice is timed on its extracted wires, written beside its final database.
+set spef [file rootname $::env(SLICE_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "parasitics from $spef"
+} elseif {[[lindex [$block getInsts] 0] isPlaced]} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }

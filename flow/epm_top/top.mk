@@ -27,7 +27,7 @@ $(VIEWS)/epm_slice.lef: $(VIEWS)/abstract.inputs
 	$(TOP_OPENROAD) flow/epm_top/slice_abstract.tcl > $(VIEWS)/abstract.log
 	@grep -E '^(supply pins|abstract)' $(VIEWS)/abstract.log
 
-$(VIEWS)/timing.inputs: $(SLICE_DB) $(LIBRARY) flow/epm_top/slice_timing_model.tcl flow/epm_top/slice_views.sdc
+$(VIEWS)/timing.inputs: $(SLICE_DB) $(wildcard $(basename $(SLICE_DB)).spef) $(LIBRARY) flow/epm_top/slice_timing_model.tcl flow/epm_top/slice_views.sdc
 $(VIEWS)/epm_slice_%.lib: $(VIEWS)/timing.inputs
 	CORNER=$* $(TOP_OPENROAD) flow/epm_top/slice_timing_model.tcl > $(VIEWS)/timing_$*.log
 
