@@ -13,7 +13,27 @@ set_dont_use $dont_use
 # Signals reach M7. Over the slices M6 is open on every third track only, and M7 is free.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# The global router widens the abstract's M6 stripes by the wide-metal spacing and then finds
+# no M6 track over a slice, so it routes over the abstract's twin without them. Above a macro's
+# M5 obstruction it already halves M6, and a further third off leaves the reserved third.
+read_lef build/epm_slice_views/epm_slice_open.lef
+set slice_master [[ord::get_db] findMaster epm_slice]
+set open_master [[ord::get_db] findMaster epm_slice_open]
+set slices [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] epm_slice]
+foreach entry $slices {
+  set inst [lindex $entry 0]
+  if {![$inst swapMaster $open_master]} {
+    error "[$inst getName] does not take the open abstract"
+  }
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / 1000.0} }] \
+    -layer M6 -adjustment 0.33
+}
 global_route -congestion_report_file build/epm_top/7_congestion.rpt -verbose
+foreach entry $slices {
+  [lindex $entry 0] swapMaster $slice_master
+}
 
 # repair on routed wires
 estimate_parasitics -global_routing

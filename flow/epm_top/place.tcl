@@ -106,6 +106,51 @@ proc hop_net {name} {
 }
 set hops {}
 
+# Each net gets its own height over the slices. The same pin of every slice sits at the same
+# height, so the upstream channels of seven slices would otherwise share one track over slice 0,
+# and the slices' west pins span only about 50 um. The nets are spread over the slice's height
+# in the order of their pins, and each repeater reaches its slice's pin up or down its gap.
+set hop_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set slice_pins {}
+  set others {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[dict exists $slice_index [[$iterm getInst] getName]]} {
+      lappend slice_pins $iterm
+    } else {
+      lappend others $iterm
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {![llength $slice_pins] || [llength $others] + [llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set pin_name [[[lindex $slice_pins 0] getMTerm] getName]
+  if {[regexp {^(ig_|eg_|scan_in|scan_out)} $pin_name] || $pin_name eq "core_clk"} {
+    continue
+  }
+  set origin 0
+  if {$driver ne "" && [dict exists $slice_index [[$driver getInst] getName]]} {
+    set origin [dict get $slice_index [[$driver getInst] getName]]
+  }
+  lappend hop_nets [list [$net getName] [[[lindex $slice_pins 0] getBBox] yMin] $origin]
+}
+set hop_nets [lsort -integer -index 1 [lsort -integer -index 2 $hop_nets]]
+set band_south [expr {$slice_south + 2000}]
+set band [expr {[$slice_master getHeight] - 4000}]
+set hop_height [dict create]
+set count [llength $hop_nets]
+for {set k 0} {$k < $count} {incr k} {
+  dict set hop_height [lindex $hop_nets $k 0] [expr {$band_south + round(($k + 0.5) * $band / $count)}]
+}
+puts "hop nets: $count, one every [format %.2f [expr {$band / 1000.0 / $count}]] um"
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
     continue
@@ -132,8 +177,7 @@ foreach net [$block getNets] {
   if {[regexp {^(ig_|eg_|scan_in|scan_out)} $pin_name] || $pin_name eq "core_clk"} {
     continue
   }
-  set pin_box [[lindex $slice_pins 0] getBBox]
-  set y [expr {max([$pin_box yMin], $slice_south + 1000)}]
+  set y [dict get $hop_height $name]
   set base [regsub -all {[^A-Za-z0-9]+} $name _]
 
   if {$driver ne "" && [dict exists $slice_index [[$driver getInst] getName]]} {

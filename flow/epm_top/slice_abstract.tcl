@@ -89,6 +89,35 @@ foreach line $lines {
 set channel [open $views/epm_slice.lef w]
 puts -nonewline $channel [join $output \n]
 close $channel
+
+# The global router widens every macro obstruction by the wide-metal spacing, so the stripes
+# leave it no M6 track over a slice. It routes over a twin of the abstract without the M6
+# obstruction, with the M6 capacity over each slice cut down to the reserved tracks, and the
+# detailed router then sees the stripes.
+set open_output {}
+set layer ""
+set section ""
+foreach line $output {
+  set words [regexp -all -inline {\S+} $line]
+  set first [lindex $words 0]
+  if {$first eq "OBS"} {
+    set section obstruction
+  } elseif {$first eq "END" && $section ne "" && [lindex $words 1] ne ""} {
+    set section ""
+  }
+  if {$first eq "LAYER"} {
+    set layer [lindex $words 1]
+  }
+  if {$first eq "MACRO" || ($first eq "END" && [lindex $words 1] eq "epm_slice")} {
+    set line "$first epm_slice_open"
+  } elseif {$section eq "obstruction" && $layer eq "M6" && $first in {LAYER RECT POLYGON}} {
+    continue
+  }
+  lappend open_output $line
+}
+set channel [open $views/epm_slice_open.lef w]
+puts -nonewline $channel [join $open_output \n]
+close $channel
 file delete $views/epm_slice.full.lef
 puts "abstract: $open_tracks M6 tracks left open over a slice of $width x $height um"
 

@@ -21,8 +21,9 @@ $(VIEWS)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # slice views: abstract with the M6 reservation open, pin order, and one timing model a corner
-slice-views: $(VIEWS)/epm_slice.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_TT.lib $(VIEWS)/epm_slice_FF.lib
+slice-views: $(VIEWS)/epm_slice.lef $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_TT.lib $(VIEWS)/epm_slice_FF.lib
 $(VIEWS)/abstract.inputs: $(SLICE_DB) flow/lib/platform.tcl flow/epm_top/slice_abstract.tcl
+$(VIEWS)/epm_slice_open.lef: $(VIEWS)/epm_slice.lef
 $(VIEWS)/epm_slice.lef: $(VIEWS)/abstract.inputs
 	$(TOP_OPENROAD) flow/epm_top/slice_abstract.tcl > $(VIEWS)/abstract.log
 	@grep -E '^(supply pins|abstract)' $(VIEWS)/abstract.log
@@ -79,7 +80,7 @@ $(TOP)/6_clock_tree.odb: $(TOP)/6_clock_tree.inputs
 	@grep -E '^((SS|FF) (max|min)|balance|clock (SS|FF))' $(TOP)/6_clock_tree.log | tail -20
 
 # top: routing
-$(TOP)/7_global_route.inputs: $(TOP)/6_clock_tree.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/global_route.tcl constraints/epm_top.sdc
+$(TOP)/7_global_route.inputs: $(TOP)/6_clock_tree.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/global_route.tcl constraints/epm_top.sdc
 $(TOP)/7_global_route.odb: $(TOP)/7_global_route.inputs
 	$(TOP_OPENROAD) flow/epm_top/global_route.tcl > $(TOP)/7_global_route.log
 	@grep -E '^((SS|FF) (max|min)|Total )' $(TOP)/7_global_route.log
