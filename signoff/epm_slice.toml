@@ -91,3 +91,9 @@ reason = "the four upstream message types use codes 0 to 3"
 what = "unread_input"
 names = ["bc_data[41]"]
 reason = "bit 41 of the broadcast data is reserved in every operation's format"
+
+# the slice alone, for what the top never drives: a long up_ready low and the expiring report's VP
+[[extra_bench]]
+top = "epm_slice_tb"
+files = ["tb/epm_slice_tb.sv"]
+plusargs = ["+test=ports"]

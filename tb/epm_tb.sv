@@ -1399,6 +1399,13 @@ module epm_tb;
       eg_on[slice] = 1;
     end
 
+    // Lookups on disabled ports keep every pipe busy, so that the macros' read registers hold
+    // other buckets when a report's bucket read is due, and a report that took stale data shows.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_on[slice] = 1;
+    end
+
     // a pass of the sweep takes 64 words of 16 cycles
     command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'd16, unused);
     sweep_start = cycle;
@@ -1908,6 +1915,7 @@ module epm_tb;
     int polls;
     int ig_before;
     int eg_before;
+    longint released;
     bring_up(32);
     for (int slice = 0; slice < SLICES; slice++) keys.push_back(fresh_key(slice + 1));
     keys.push_back(fresh_key(12));
@@ -1954,6 +1962,7 @@ module epm_tb;
     ig_before = ig_results;
     eg_before = eg_results;
     release_core_reset();
+    released = cycle;
     wait_cycles(12);
     if (last_ig_accept[0] < accept_from) fail("bench: no lookup accepted after the core reset");
     polls = 0;
@@ -1968,7 +1977,23 @@ module epm_tb;
     end
     if (data != 32'h1) fail($sformatf("CONTROL reads %0h after the core reset", data));
     if (ig_results == ig_before || eg_results == eg_before) fail("no results after the core reset");
+
+    // An egress write started during the table clear waits for the egress credits, which the
+    // slices grant only after their 256 clear cycles, and the bindings then get the new entry.
+    begin
+      logic [31:0] entry;
+      logic [41:0] unused;
+      entry = egress_entry(fresh_key(25));
+      command_ok(OP_EGRESS_WRITE, 8'hFF, entry, 32'h3F0, unused);
+      if (cycle < released + 256)
+        fail($sformatf("egress write ended %0d cycles after the core reset, during the table clear", cycle - released));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        close_binding(slice, 12'h3F0, entry);
+        eg_flows[slice].push_back(12'h3F0);
+      end
+    end
     wait_ready();
+    wait_cycles(50);
     stop_traffic();
     expect_register(REG_FREE_COUNT, 32'h0, "FREE_COUNT after the core reset");
     expect_register(REG_EVENT_COUNT, 32'h0, "EVENT_COUNT after the core reset");
@@ -2234,6 +2259,7 @@ module epm_tb;
     int key;
     logic [41:0] read_data;
     bring_up(FREE_LIST_DEPTH);
+    kept_by_late_hit();
     for (int count = 0; count < 3; count++) keys.push_back(fresh_key(12));
     keys.push_back(fresh_key(10));
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2265,6 +2291,113 @@ module epm_tb;
     reg_write(REG_CONTROL, 32'h1);
     learning_on = 1;
     finish_test();
+  endtask
+
+  // Every pipe gives no idle slot of its own, and the bench opens three, far apart: the sweep's
+  // report of the slice's only key takes the first, the top's QUERY the second and its
+  // DELETE_IF_IDLE the third. Lookups of the key follow the third at once, so they compare in the
+  // two cycles after the conditional delete's compare, and the copy must be kept.
+  task automatic kept_by_late_hit();
+    localparam int GAP = 150;
+    int keys [SLICES];
+    int learned [$];
+    int value;
+    logic [41:0] unused;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      keys[slice] = fresh_key(slice + 1);
+      learned.push_back(keys[slice]);
+    end
+    learn_keys(learned);
+    stop_traffic();
+    drain_events();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      keep_key[keys[slice]] = 1;
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_every_cycle[slice] = 1;
+      ig_on[slice] = 1;
+    end
+    wait_cycles(20);
+
+    // two passes step each key to expiring, and its report then waits for an idle slot
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'd2, unused);
+    wait_cycles(3 * 64 * 4 + 200);
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'h0, unused);
+    wait_cycles(20);
+
+    for (int gap = 0; gap < 3; gap++) begin
+      @(posedge core_clk);
+      for (int slice = 0; slice < SLICES; slice++) ig_on[slice] = 0;
+      @(posedge core_clk);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        ig_on[slice] = 1;
+        if (gap == 2) repeat (4) ig_script[slice].push_back(lookup_of(slice, keys[slice]));
+      end
+      wait_cycles(GAP);
+    end
+
+    // back to 15 of 16, the key still hit
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_every_cycle[slice] = 0;
+      ig_flows[slice].push_back(lookup_of(slice, keys[slice]));
+    end
+    wait_cycles(200);
+    stop_traffic();
+    drain_events();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!key_vp.exists(keys[slice])) fail($sformatf("slice %0d: key %0h hit just after its conditional delete's compare was removed",
+                                                       slice, keys[slice]));
+      read_counter(slice, COUNTER_EXPIRING_SENT, value);
+      if (value != 1) fail($sformatf("slice %0d sent %0d expiring reports, expected 1", slice, value));
+    end
+    report_skipped_by_hit(keys);
+  endtask
+
+  // Hits whose age writes land while the report's bucket read is under way make the sweep skip
+  // that report, and the sweep goes on, so the key ages out two passes later once it is no
+  // longer hit. The three hits come 4 to 2 cycles before the idle slot, so their age writes
+  // fall in the cycles after the slot's grant. Each slice holds one key.
+  task automatic report_skipped_by_hit(input int keys [SLICES]);
+    logic [41:0] unused;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      keep_key.delete(keys[slice]);
+      ig_flows[slice].push_back(disabled_lookup());
+      ig_every_cycle[slice] = 1;
+      ig_on[slice] = 1;
+    end
+    wait_cycles(20);
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'd2, unused);
+    wait_cycles(3 * 64 * 4 + 200);
+    @(posedge core_clk);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      repeat (3) ig_script[slice].push_back(lookup_of(slice, keys[slice]));
+      ig_script[slice].push_back(disabled_lookup());
+    end
+    wait_cycles(4);
+    for (int slice = 0; slice < SLICES; slice++) ig_on[slice] = 0;
+    @(posedge core_clk);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ig_on[slice] = 1;
+      ig_every_cycle[slice] = 0;
+    end
+    begin
+      longint start;
+      int missing;
+      start = cycle;
+      forever begin
+        wait_cycles(100);
+        drain_events();
+        missing = 0;
+        for (int slice = 0; slice < SLICES; slice++) if (!aged_events.exists(keys[slice])) missing++;
+        if (missing == 0) break;
+        if (cycle - start > 3000) begin
+          fail($sformatf("%0d keys not aged out after their skipped reports", missing));
+          break;
+        end
+      end
+    end
+    command_ok(OP_SET_SWEEP, 8'hFF, 32'h0, 32'h0, unused);
+    stop_traffic();
+    drain_events();
   endtask
 
   // more new keys than the slice's queue and credits hold, while commands run
