@@ -478,10 +478,11 @@ The flip-flops of ``epm_reset_sync`` have an asynchronous clear, which no ASAP7 
 The slice's lengths are those of the placed slice at ``PENDING_DEPTH`` 8 (run record "Slice placement and the pending depth"), and the top's those of the placed top.
 The top's scan ports carry 117 chains, its own 21 and the 12 of each slice, so every slice chain has its own top ports.
 
-The tester holds ``scan_mode`` for a whole test and changes ``scan_en`` only between a shift and a capture, with at least ten core clock periods of idle clock on each side, which is one shift period at 100 MHz.
+The tester holds ``scan_mode`` for a whole test and changes ``scan_en`` only between a shift and a capture, with idle clock cycles on each side.
 Sign-off times each mode with both inputs held by case analysis, so it never times a change of either.
 The layout flow, however, runs in a mode of its own in which both inputs are free, because repair neither buffers a net held constant nor repairs hold on the shift paths behind it.
-In that mode the paths from both inputs get ten cycles for setup and keep hold at the launch edge, a multicycle that rests only on the tester's protocol above.
+The slice's flow gives the paths from both inputs ten cycles for setup and keeps their hold at the launch edge, and the top's flow leaves them untimed, since at the top their hold repair would buffer some 7,400 scan enables that no sign-off mode times.
+Both rest only on the tester's protocol above and on sign-off timing every mode with the inputs held.
 No testbench checks that protocol, since the bench and the scan flush hold ``scan_en`` constant through each shift.
 
 Wrappers

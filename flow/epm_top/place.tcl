@@ -80,6 +80,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# tie cells, one a load, beside it
+# Synthesis leaves one tie cell for each constant, and repair does not buffer a constant net, so
+# the E-TAG's zero bits would hang on one net across the die.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # repeaters
 # Each net between the strip and a slice's west pins or scan controls gets one repeater in every gap
 # that it passes, at the height of its slice pin, so that each hop spans one slice pitch.
@@ -135,6 +144,10 @@ foreach net [$block getNets] {
   if {[regexp {^(ig_|eg_|scan_in|scan_out)} $pin_name] || $pin_name eq "core_clk"} {
     continue
   }
+  # a tie cell stands beside its slice pin already
+  if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
   set origin 0
   if {$driver ne "" && [dict exists $slice_index [[$driver getInst] getName]]} {
     set origin [dict get $slice_index [[$driver getInst] getName]]
@@ -175,6 +188,10 @@ foreach net [$block getNets] {
   }
   set pin_name [[[lindex $slice_pins 0] getMTerm] getName]
   if {[regexp {^(ig_|eg_|scan_in|scan_out)} $pin_name] || $pin_name eq "core_clk"} {
+    continue
+  }
+  # a tie cell stands beside its slice pin already
+  if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set y [dict get $hop_height $name]

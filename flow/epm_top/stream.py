@@ -12,6 +12,9 @@ technology = pya.Technology()
 technology.load(platform + "KLayout/asap7.lyt")
 options = technology.load_layout_options
 options.lefdef_config.read_lef_with_def = False
+# Joined paths lose a short end segment where the router left a patch, so every wire segment
+# is written as a path of its own.
+options.lefdef_config.joined_paths = False
 options.lefdef_config.lef_files = [
     platform + "lef/asap7_tech_1x_201209.lef",
     platform + "lef/asap7sc7p5t_28_L_1x_220121a.lef",
