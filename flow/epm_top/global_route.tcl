@@ -4,11 +4,6 @@ source flow/epm_slice/figures.tcl
 
 read_db build/epm_top/6_clock_tree.odb
 set block [ord::get_db_block]
-read_libraries {SS FF}
-read_liberty -corner SS build/epm_slice_views/epm_slice_SS.lib
-read_liberty -corner FF build/epm_slice_views/epm_slice_FF.lib
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
 
 # Signals reach M7. Over the slices M6 is open on every third track only, and M7 is free.
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -16,7 +11,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # The global router widens the abstract's M6 stripes by the wide-metal spacing and then finds
 # no M6 track over a slice, so it routes over the abstract's twin without them. Above a macro's
-# M5 obstruction it already halves M6, and a further third off leaves the reserved third.
+# M5 obstruction it halves M6 on its own, which with the quarter kept for the detailed router
+# leaves about the reserved third (three tracks a cell of 0.57 um).
 read_lef build/epm_slice_views/epm_slice_open.lef
 set slice_master [[ord::get_db] findMaster epm_slice]
 set open_master [[ord::get_db] findMaster epm_slice_open]
@@ -26,14 +22,19 @@ foreach entry $slices {
   if {![$inst swapMaster $open_master]} {
     error "[$inst getName] does not take the open abstract"
   }
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / 1000.0} }] \
-    -layer M6 -adjustment 0.33
 }
 global_route -congestion_report_file build/epm_top/7_congestion.rpt -verbose
 foreach entry $slices {
   [lindex $entry 0] swapMaster $slice_master
 }
+
+# The libraries are read only now, because swapping a slice to a master without a timing
+# model crashed the timer.
+read_libraries {SS FF}
+read_liberty -corner SS build/epm_slice_views/epm_slice_SS.lib
+read_liberty -corner FF build/epm_slice_views/epm_slice_FF.lib
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
 
 # repair on routed wires
 estimate_parasitics -global_routing

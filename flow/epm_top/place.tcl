@@ -116,9 +116,10 @@ proc hop_net {name} {
 set hops {}
 
 # Each net gets its own height over the slices. The same pin of every slice sits at the same
-# height, so the upstream channels of seven slices would otherwise share one track over slice 0,
-# and the slices' west pins span only about 50 um. The nets are spread over the slice's height
-# in the order of their pins, and each repeater reaches its slice's pin up or down its gap.
+# height, so the upstream channels of seven slices would otherwise share one track over slice 0.
+# The nets are spread about the middle of the slices' west pins in the order of their pins,
+# 0.25 um apart, which leaves the global router a quarter of the reserved tracks in hand, and
+# each repeater reaches its slice's pin up or down its gap.
 set hop_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
@@ -155,14 +156,16 @@ foreach net [$block getNets] {
   lappend hop_nets [list [$net getName] [[[lindex $slice_pins 0] getBBox] yMin] $origin]
 }
 set hop_nets [lsort -integer -index 1 [lsort -integer -index 2 $hop_nets]]
-set band_south [expr {$slice_south + 2000}]
-set band [expr {[$slice_master getHeight] - 4000}]
-set hop_height [dict create]
 set count [llength $hop_nets]
+set spacing 250
+set middle [expr {([lindex $hop_nets 0 1] + [lindex $hop_nets end 1]) / 2}]
+set hop_height [dict create]
 for {set k 0} {$k < $count} {incr k} {
-  dict set hop_height [lindex $hop_nets $k 0] [expr {$band_south + round(($k + 0.5) * $band / $count)}]
+  dict set hop_height [lindex $hop_nets $k 0] [expr {$middle + round(($k - ($count - 1) / 2.0) * $spacing)}]
 }
-puts "hop nets: $count, one every [format %.2f [expr {$band / 1000.0 / $count}]] um"
+puts [format "hop nets: %d, %.1f to %.1f um above the slices' south edge" $count \
+  [expr {([dict get $hop_height [lindex $hop_nets 0 0]] - $slice_south) / 1000.0}] \
+  [expr {([dict get $hop_height [lindex $hop_nets end 0]] - $slice_south) / 1000.0}]]
 
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} {
