@@ -318,6 +318,7 @@ The broadcast and upstream nets cross the slices on the reserved M6 tracks.
 Over slice 0 they are 7 upstream channels of 51 wires, a broadcast of 58 and the reset, 416 nets in all (run record "First placement of the top"), which take 36% of the slice's 1,170 reserved tracks.
 They are repeated only in the gaps, one hop for each slice pitch.
 On the first placement, at the earlier pitch of 117.888 um, an LVT BUFx12f repeater in each gap took 52 ps a hop at SS on M6 (run record "First placement of the top"), so the eight hops to slice 7 take about 420 ps.
+On routed wires, with the reach up or down each gap to a slice pin, a hop took about 150 ps (run record "Top on views of the routed slice, trial to global route"), so a broadcast or upstream word cannot cross eight hops in one cycle, and the far hops need pipeline registers in the gaps.
 
 Clocking
 --------

@@ -70,3 +70,30 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      -
      -
      - 1003.3 x 236.0 um, 38,543 cells
+   * - ``slice_route_112``
+     - slice
+     - detailed route
+     - -19.4
+     - -495.7
+     - +6.1
+     - 0
+     - 0
+     - 112.32 x 224.64 um, 29,653 cells
+   * - ``slice_signoff``
+     - slice
+     - GDS and a whole sign-off run
+     - +11.4
+     - 0
+     - -27.1 in shift mode, met in func and capture
+     - 0
+     - 0
+     - 51.4% of 112.32 x 224.64 um, 29,683 cells
+   * - ``top_route_trial``
+     - top
+     - global route
+     - -510 before repair
+     - -36,509
+     - -32.6 before repair
+     - 3
+     -
+     - 1037.184 x 244.608 um, 38,700 cells placed

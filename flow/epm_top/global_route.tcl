@@ -46,10 +46,9 @@ read_constraints constraints/epm_top.sdc
 set_propagated_clock [all_clocks]
 repair_design -slew_margin 20 -cap_margin 20
 # The hops to the far slices take about 150 ps each on routed wires, eight of them more than a
-# cycle, and repair cannot shorten them (their nets are kept as planned). Repair on all 1,471
-# failing endpoints made no pass in six minutes, so it works on the worst path of each endpoint
-# group for two passes only.
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 2
+# cycle, and repair cannot shorten them (their nets are kept as planned). Setup repair on the
+# 1,471 failing endpoints took five minutes an iteration, so it is left out until the hops are
+# pipelined, and only hold is repaired here.
 repair_timing -hold -hold_margin 15
 
 global_route -start_incremental
