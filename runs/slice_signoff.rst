@@ -71,3 +71,21 @@ Failed or open:
 
 The shift-mode hold miss comes from the flow's own mode, which times the top's inputs from 10 ps after the mean clock arrival where shift times them from 30 ps before it.
 The layout picture is ``slice_final.png``.
+
+Own target checks
+-----------------
+
+``make -k targets`` on the final slice database and this sign-off run gave, in its own words:
+
+.. code-block:: text
+
+   utilization 51.4% (target 52%, within 2 points)
+   slice SLVT 8.5% (2520 of 29684 cells, limit 32%)
+   slice cells 29684 placed, 1.14 times the estimate of 26000, ceiling 52000
+   reservation check: pass
+   slice VDD drop 0.292% (share 0.5%, signoff pass)
+   slice VSS drop 0.296% (share 0.5%, signoff pass)
+
+The checks of the top (SLVT share, cells, gaps, IR split) failed for want of a final top database and sign-off report, as they must.
+
+The scan flush of the final slice database (``scripts/scan_flush`` on ``9_final.odb``) passed: ``SCAN FLUSH PASS: 12 chains, 423 shifts``, eleven chains of 359 flip-flops and one of 357.

@@ -24,8 +24,8 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
 | slice utilization | 52% | 51.4% on the 112.32 by 224.64 um outline, routed (12,787 of 24,869 um2) | `slice_signoff`, 779fe66 |
-| SLVT share | at most 32% of cells | slice 10.2% placed; top 8.2% placed | `slice_signoff`; `top_place_closed` |
-| static IR drop | 0.5% slice, 1.5% top | slice passes sign-off's ir check; top 0.53% VDD and 0.73% VSS, the flow's own estimate at placement | `slice_signoff`; `top_first_place` |
+| SLVT share | at most 32% of cells | slice 8.5% routed (own check); top 8.2% placed | `slice_signoff`, 779fe66; `top_place_closed` |
+| static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS (sign-off); top 0.53% VDD and 0.73% VSS, the flow's own estimate at placement | `slice_signoff`, 779fe66; `top_first_place` |
 | cells as placed | about 26,000 slice, 16,000 top | slice 29,683 routed; top 38,700 placed | `slice_signoff`, 779fe66; `top_route_trial`, 058f881 |
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96 | `slice_pending_depth`; `top_route_trial` |
 | coverage | 90% lines and branches | top 97.5% and 96.5%; slice 98.4% and 97.0% | sign-off function runs, f27ce08 |
@@ -47,7 +47,7 @@ Open (each in `signoff/pending` or below):
 - the slice's three sign-off misses: hold in shift mode on 61 top inputs (-27.1 ps at FF), the slew of one tie cell's net (0.42 ns), and the clock slew at one register on a branch net (103 ps at TT); the scripted ECO for them stopped on a pin without access, so the fixes belong before placement: the flow's own mode must carry shift's input minimum, and each tie cell must drive one load
 - the top: on views of the routed slice its clock tree is balanced within the 30 ps budget at SS and FF (offsets -27.1 to +20.7 ps) and its global route leaves 3 edges of overflow, but setup misses by about 510 ps at SS, because each hop between gaps takes about 150 ps on routed wires against the plan's 52 ps, and the eight hops to the far slices need pipeline registers in the gaps, an RTL change; its detailed route, GDS and whole sign-off run are not done (`runs/top_route_trial.rst`)
 - flat timing and the per-slice clock arrival check (`make flat-timing`, written with its failing cases) have not run, since the top has no final netlist
-- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`) have not run on final databases; the top's placed cells (about 38,700) are over the ceiling of 32,000, so its cells check will fail
+- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`) pass on the final slice (utilization, SLVT share, cells, M6 reservation, IR share); those of the top fail for want of a final top, and the top's placed cells (about 38,700) are over its ceiling of 32,000
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (the upper counter half, reached only after 65,536 reports); slice 23, 93 and 110 for the same reasons
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
