@@ -33,6 +33,44 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# registers hung on a branch of the tree
+# The tree builder left a register on the branch net that feeds its leaf buffers, 60 um from
+# the branch buffer, with 103 ps of clock slew at TT (run slice_signoff). Such a register moves
+# to the leaf buffer nearest to it on the same branch.
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set branch_leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend branch_leaves $inst
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $branch_leaves]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest [lindex [lsort -integer -index 1 [lmap leaf $branch_leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      list $leaf [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    }]] 0 0]
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+}
+puts "registers moved from branch nets to leaf buffers: $moved"
+
 # leaves of the ungated tree
 # A leaf counts only if buffers alone lead back to core_clk, with no clock gate between.
 set leaves {}

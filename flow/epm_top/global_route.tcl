@@ -48,8 +48,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # The hops to the far slices take about 150 ps each on routed wires, eight of them more than a
 # cycle, and repair cannot shorten them (their nets are kept as planned). Setup repair on the
 # 1,471 failing endpoints took five minutes an iteration, so it is left out until the hops are
-# pipelined, and only hold is repaired here.
-repair_timing -hold -hold_margin 15
+# pipelined. Hold repair on 2,231 endpoints (-32.6 ps) made no iteration in twenty minutes
+# either, so this stage repairs slew and capacitance only.
 
 global_route -start_incremental
 detailed_placement
