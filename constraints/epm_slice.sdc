@@ -70,10 +70,8 @@ set_output_delay {*}$outside -min -30 [all_outputs]
 
 # The top's inputs leave a register in the strip (at least 35 ps clock to output at FF) and pass
 # at least one repeater, so they arrive no earlier than 10 ps after the mean even with the offset.
-# Shift keeps the plain minimum, which the scan limits ask for on every port, and so does the
-# flow's own mode, so that hold repair meets shift too (61 inputs missed by up to 27 ps in shift
-# when the flow allowed 10 ps, run slice_signoff).
-if {$mode ni {shift flow}} {
+# Shift keeps the plain minimum, which the scan limits ask for on every port.
+if {$mode ne "shift"} {
   set_input_delay {*}$outside -min 10 $top_inputs
 }
 

@@ -44,9 +44,9 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or below):
-- the slice's three sign-off misses: hold in shift mode on 61 top inputs (-27.1 ps at FF), the slew of one tie cell's net (0.42 ns), and the clock slew at one register on a branch net (103 ps at TT); the scripted ECO for them stopped on a pin without access, so the fixes belong before placement: the flow's own mode must carry shift's input minimum, and each tie cell must drive one load
+- the slice's three sign-off misses: hold in shift mode on 61 top inputs (-27.1 ps at FF), the slew of one tie cell's net (0.42 ns), and the clock slew at one register on a branch net (103 ps at TT); the scripted ECO for them stopped on a pin without access, so two fixes now sit before routing (one tie cell drives one load, and a register left on a branch net moves to a leaf buffer), committed after the sign-off run and run only through global route so far; carrying shift's input minimum in the flow's own mode was tried and left hold at -31.9 ps at FF after global route, since those inputs' functional budget (750 ps of a 1,000 ps cycle) leaves hold buffers no setup room, so the shift miss needs a change of the port budgets
 - the top: on views of the routed slice its clock tree is balanced within the 30 ps budget at SS and FF (offsets -27.1 to +20.7 ps) and its global route leaves 3 edges of overflow, but setup misses by about 510 ps at SS, because each hop between gaps takes about 150 ps on routed wires against the plan's 52 ps, and the eight hops to the far slices need pipeline registers in the gaps, an RTL change; its detailed route, GDS and whole sign-off run are not done (`runs/top_route_trial.rst`)
-- flat timing and the per-slice clock arrival check (`make flat-timing`, written with its failing cases) have not run, since the top has no final netlist
+- flat timing and the per-slice clock arrival check (`make flat-timing`) and their failing cases (`make flat-timing-fails`) are written but have never run, since the top has no final netlist, so neither is yet seen to fail on a bad input
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`) pass on the final slice (utilization, SLVT share, cells, M6 reservation, IR share); those of the top fail for want of a final top, and the top's placed cells (about 38,700) are over its ceiling of 32,000
 - the top's size: about 2.5 times its planned 16,000 cells, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (the upper counter half, reached only after 65,536 reports); slice 23, 93 and 110 for the same reasons
