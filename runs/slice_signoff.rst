@@ -89,3 +89,26 @@ Own target checks
 The checks of the top (SLVT share, cells, gaps, IR split) failed for want of a final top database and sign-off report, as they must.
 
 The scan flush of the final slice database (``scripts/scan_flush`` on ``9_final.odb``) passed: ``SCAN FLUSH PASS: 12 chains, 423 shifts``, eleven chains of 359 flip-flops and one of 357.
+
+Fixes tried after the run
+-------------------------
+
+Three fixes were moved ahead of routing and the slice was rebuilt through global route with 6 threads in a separate checkout of commit e35d06b:
+one tie cell a load after global placement (22 TIELO cells for the shared ones), registers left on a branch net moved to the nearest leaf buffer (one register), and the shift mode's input minimum (30 ps before the mean arrival) carried by the flow's own mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - clock tree
+     - -2.9
+     - -18.6 (TNS -575.9)
+   * - global route
+     - +1.1
+     - -31.9 (TNS -1,463)
+
+Hold repair stopped with ``RSZ-0064`` after 424 hold buffers.
+The worst path runs from ``bc_data[16]`` to ``bc_data_q[16]`` through four hold buffers, and the top's inputs keep 750 ps of the 1,000 ps cycle for themselves in the functional modes, so more hold delay would break setup.
+The flow's own mode was put back to the functional minimum in commit 6bb820f; the tie and branch fixes stay, and neither has been routed yet.
