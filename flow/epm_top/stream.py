@@ -22,7 +22,8 @@ options.lefdef_config.lef_files = [
     platform + "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     platform + "lef/fakeram_256x128.lef",
     platform + "lef/fakeregfile_64x64.lef",
-    "build/epm_slice_views/epm_slice.lef",
+    # A relative LEF path counts from the DEF's folder, so the slice's abstract is named in full too.
+    os.path.abspath("build/epm_slice_views/epm_slice.lef"),
 ]
 
 layout = pya.Layout()
