@@ -18,6 +18,10 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# nets named like an instance
+source flow/epm_top/net_names.tcl
+rename_nets_apart_from_instances $block
+
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db build/epm_top/9_final.odb
 write_def build/epm_top/9_final.def

@@ -94,7 +94,7 @@ $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
 
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
-$(TOP)/9_final.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl constraints/epm_top.sdc
+$(TOP)/9_final.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
 	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log
