@@ -7,6 +7,14 @@ set slice_spef $::env(SLICE_SPEF)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set failures 0
+# get_full_name takes one object at a time
+proc full_names {objects} {
+  set names {}
+  foreach object $objects {
+    lappend names [get_full_name $object]
+  }
+  return $names
+}
 proc miss {text} {
   global failures
   puts "FAIL $text"
@@ -24,7 +32,7 @@ link_design epm_top
 
 # parasitics: the top's, then the slice's under each copy
 read_spef $top_spef
-set copies [lsort -dictionary [get_full_name [get_cells -filter "ref_name == epm_slice" *]]]
+set copies [lsort -dictionary [full_names [get_cells -filter "ref_name == epm_slice" *]]]
 if {[llength $copies] != 8} {
   miss "[llength $copies] slice copies in the top netlist, not 8"
 }
@@ -79,14 +87,15 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 set core_pins [all_registers -clock core_clk -clock_pins]
-set strip_pins [lsearch -all -inline -not -glob [get_full_name $core_pins] u_slice_*]
+set core_names [full_names $core_pins]
+set strip_pins [lsearch -all -inline -not -glob $core_names u_slice_*]
 if {[llength $strip_pins] == 0} {
   miss "no strip registers on core_clk"
 } else {
   set strip [mean_arrival [get_pins $strip_pins]]
   puts [format "clock %s strip: %d registers, mean arrival %.1f ps" $corner [llength $strip_pins] $strip]
   foreach copy $copies {
-    set pins [lsearch -all -inline -glob [get_full_name $core_pins] $copy/*]
+    set pins [lsearch -all -inline -glob $core_names $copy/*]
     if {[llength $pins] == 0} {
       miss "no registers on core_clk in $copy"
       continue

@@ -17,10 +17,11 @@ flat-timing:
 	done; \
 	exit $$status
 
-# The check must fail on a slice copy read without parasitics, and on one slice's tree made 40% slower.
+# The check must fail on slice copies read without parasitics, and on one slice's tree made 40% slower.
+# The timer refuses a SPEF without a net, so the bad copy keeps the slice's first net alone.
 flat-timing-fails:
 	@mkdir -p $(FLAT)
-	sed -n '1,/^\*D_NET/p' $(SLICE)/9_final.spef | head -n -1 > $(FLAT)/header.spef
+	sed -n '1,/^\*END/p' $(SLICE)/9_final.spef > $(FLAT)/header.spef
 	! CORNER=SS $(FLAT_INPUTS) SLICE_SPEF=$(FLAT)/header.spef $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/SS_no_parasitics.log 2>&1
 	grep -q '^FAIL [0-9]* drivers without parasitics' $(FLAT)/SS_no_parasitics.log
 	! CORNER=FF $(FLAT_INPUTS) EXTRA_SDC=tests/faults/flat_clock_late.sdc $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/FF_clock_late.log 2>&1
