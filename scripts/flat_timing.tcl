@@ -52,13 +52,34 @@ if {[info exists ::env(EXTRA_SDC)]} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+# Two kinds have no wire to annotate: an input port that drives nothing, and a tie cell that abuts
+# the one cell it drives (the first routed top: 8 unused AHB inputs and 12 tie cells a slice).
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   miss "no annotation summary in report_parasitic_annotation"
-} elseif {$unannotated > 0} {
-  miss "$unannotated drivers without parasitics"
-  puts [join [lrange [split $annotation "\n"] 0 20] "\n"]
 } else {
-  puts "annotation: every driver has parasitics"
+  set names [lrange [regexp -all -inline -line {^ (\S+)$} $annotation] 0 end]
+  set unused 0
+  set ties 0
+  set missing {}
+  foreach {line name} $names {
+    set port [get_ports -quiet $name]
+    set pin [get_pins -quiet $name]
+    if {[llength $port] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+      incr unused
+    } elseif {[llength $pin] == 1 && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr ties
+    } else {
+      lappend missing $name
+    }
+  }
+  if {[llength $names] / 2 != $unannotated} {
+    miss "report_parasitic_annotation counted $unannotated unannotated drivers and listed [expr {[llength $names] / 2}]"
+  } elseif {[llength $missing] > 0} {
+    miss "[llength $missing] drivers without parasitics"
+    puts [join [lrange $missing 0 20] "\n"]
+  } else {
+    puts "annotation: every driver with a wire has parasitics ($unused unused inputs and $ties tie cells have no wire)"
+  }
 }
 
 # slack at this corner, both checks

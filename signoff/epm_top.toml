@@ -50,6 +50,14 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode scan_mode bypasses the reset synchronizers and the tester drives the resets"
 
+# The upstream message type's top bit is tied low in the slice, since the four types are 0 to 3,
+# so the slice's timing model has no arc to it and the top reads it as an untimed input.
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.up_type"]
+to = ["gen_receiver[*].u_receiver.buffer_type"]
+reason = "up_type[2] of every slice is a tie cell's constant 0 (UP_LEARN, UP_ANSWER, UP_EXPIRING and UP_READ_DATA are 0 to 3)"
+
 # AHB transfers crossing to the core side
 [[crossing]]
 scheme = "synchroniser"

@@ -14,7 +14,31 @@ filler_placement $fillers
 check_placement -verbose
 
 # supplies of the fill and the repair cells
+# global_connect skips cells marked do-not-touch, as the clock trunk's and the balance's buffers
+# are, and left their 50 supply pins on no net in a sign-off run, so the mark is lifted for it.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are on no net"
+}
+puts "final: every supply pin on its net, [llength $untouched] do-not-touch cells connected"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

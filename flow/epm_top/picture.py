@@ -21,6 +21,10 @@ view.max_hier()
 
 # outline, cells, slices and pins; the straps above would cover everything
 shown = {"OUTLINE", "M1", "M5.OBS", "M4.PIN", "M5.PIN"}
+if stage_name == "9_final":
+    # Once filled, M1 covers the rows: the routed top shows M2 in the strip and gaps and the
+    # hops on M6 over the slices.
+    shown = {"OUTLINE", "M2", "M6"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
