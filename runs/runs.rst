@@ -108,10 +108,10 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 51.4% of 112.32 x 224.64 um, 29,625 cells
    * - ``top_signoff``
      - top
-     - detailed route
-     - +9.2 at global route
+     - GDS and a whole sign-off run
+     - -27.7
+     - -44.1
+     - -36.1 (-49.4 flat)
      - 0
-     - +2.4 at global route
-     - 0
-     - 5 after sixteen passes, unfinished
-     - 1037.184 x 244.608 um, 38,692 cells placed
+     - 3 after twenty passes
+     - 1037.184 x 244.608 um, 44,529 cells routed

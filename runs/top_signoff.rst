@@ -1,7 +1,8 @@
 Top sign-off run
 ================
 
-The top was built from its placement with ``make top-route`` on the views of the slice of ``slice_signoff_2``, with 6 threads and 12 for detailed routing, from the sources of commit 8daa27e.
+The top was built from its placement with ``make top-route`` on the views of the slice of ``slice_signoff_2``, with 6 threads, from the sources of commit 8daa27e.
+A first detailed route with 12 threads did not finish; the second, with 10 threads and at most 20 passes (commit 43ec416, the same global route), reached the final database, and the final stage ran on it from commit 44c7046 with the supply connection of commit f1d21fa.
 
 Hops between the gaps
 ---------------------
@@ -41,39 +42,120 @@ Global route then ended at -62.2 ps setup (TNS -3,210, paths inside the strip) a
 Detailed route
 --------------
 
+Both routes met the same counts pass for pass.
+
 .. list-table::
    :header-rows: 1
 
    * - Pass
      - Violations
-     - Finished at (minutes from its start)
+     - Note
    * - first
      - 31,066
-     - 27
-   * - second
-     - 4,732
-     - 67
-   * - third
-     - 3,413
-     - 83
-   * - fourth
-     - 453
-     - 93
-   * - fifth
-     - 129
-     -
-   * - sixth to ninth
-     - 41, 21, 19, 19
-     - 140 to 163
-   * - tenth to fifteenth
+     - 38 minutes with 10 threads (27 with 12)
+   * - second to fourth
+     - 4,732, 3,413, 453
+     - the second ended 80 minutes from the start
+   * - fifth to ninth
+     - 129, 41, 21, 19, 19
+     - up to 30 minutes a pass, the router at 42 GB with 10 threads (43 GB with 12)
+   * - tenth to eighteenth
      - 7, 6, then 5
-     - about 190 to 215
-   * - sixteenth
-     - still running when the session ended
-     - 
+     - 3 to 7 minutes a pass
+   * - nineteenth and twentieth
+     - 3 and 3
+     - the route ended 3 hours 33 minutes from its start
 
 The first pass's violations lay mostly in the strip (M2 spacing, end-of-line keep-out and shorts) and at V6 (cut spacing) and M6 (shorts).
-The stubborn passes took up to 25 minutes each while about 20 violations were left, and the router's memory reached 43 GB of the machine's 47 with 12 threads.
-From the tenth pass on, the five violations left did not fall, and each pass took about three minutes.
-The router would have gone on to its 64th pass, so the run did not reach fill, GDS, flat timing or sign-off.
-The detailed-route stage now stops after 20 passes and runs with 10 threads, and what it leaves goes to sign-off's routing check; neither change has run yet.
+The three that are left are M3 spacing between VSS and two port nets, ``net2217`` at (16.2, 243.0) um and ``net2315`` at (5.3, 7.5) and (5.0, 8.1) um, by the strip's west edge.
+
+Trials of the final stage
+-------------------------
+
+While the route ran, the final stage, the GDS, the scan flush, flat timing and our own target checks were tried on a copy of the global-route database.
+They found four faults, each mended before the routed database reached them:
+
+* KLayout counted the slice abstract's relative LEF path from the DEF's folder and made an empty stand-in for the slice; the stream now names it in full.
+* The clock trunk's and the balance's buffers share their names with the nets that they drive, and Icarus refused the netlist (32 pairs); the final stage now gives each such net the suffix ``_net``.
+* Flat timing passed a list to ``get_full_name``, which takes one object, and its failing case gave the timer a SPEF without a net, which it refuses; both were mended.
+* On the trial the scan flush of the top's final netlist passed: 117 chains (the top's 21 and the slices' 96), 433 shifts.
+
+Final database
+--------------
+
+A first sign-off run on the routed top found the clock trunk's and the balance's 25 buffers with their supply pins on no net: ``global_connect`` skips cells marked do-not-touch.
+The final stage now lifts the mark around it and stops if any supply pin is left on no net, and was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, SS, extracted
+     - -27.7 ps (TNS -44.1 ps), strip paths into ``u_learn.lookup_key`` and ``rdata_held``
+   * - hold, FF, extracted
+     - -36.6 ps (TNS -4,396 ps), top input ports and strip registers into the slices
+   * - cells (own check)
+     - 44,443 without taps and fill
+   * - router's violations
+     - 3
+
+The hold misses and the clock offsets below share one cause.
+Slices 0 to 3 take their clock from leaf buffers at the south edge, 92 um below their clock pins, over wire that the router laid on lower metal: at FF the last net reads 115 to 146 ps of slew and up to 48 ps of wire delay, which global route's estimate did not show.
+Slices 4 to 7 have a trim buffer 3 um from the pin and read 40 ps.
+The slice's timing model turns the slow clock edge into a longer hold requirement at its inputs (92 ps at ``u_slice_3``).
+
+Flat timing
+-----------
+
+``make flat-timing`` read both final netlists, the top's parasitics and the slice's under each copy.
+Every driver with a wire has parasitics; 8 unused AHB inputs and 96 tie cells (12 a slice) have no wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Slice clock offsets from the strip's mean (ps)
+   * - SS
+     - -27.7 (TNS -44.1)
+     - +1.1
+     - +18.6, +18.3, +16.9, +32.1, +5.1, +7.0, -16.3, -17.4
+   * - FF
+     - +290.0
+     - -49.4 (TNS -9,285)
+     - +30.8, +31.1, +29.8, +42.7, -7.0, -4.9, -25.2, -26.1
+
+The offsets are for slices 0 to 7 in order; slices 0, 1 and 3 are over the 30 ps budget at FF and slice 3 at SS as well.
+Flat hold at FF is 13 ps worse than sign-off's (-36.1 ps), which times the slices by their timing models.
+``make flat-timing-fails`` failed as intended on slice copies without parasitics and on one slice's tree made 40% slower.
+
+Sign-off
+--------
+
+``signoff run signoff/epm_top.toml`` ran on the final database and GDS of commit f1d21fa with the slice's views from ``slice_signoff_2``.
+A first run was stopped after 35 minutes, when a make call without the routed slice named had rewritten the slice's views under it; the views were written again from the routed slice, equal byte for byte to those that the top was built on, and the run started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lvs, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners, antenna
+     - every item passes; each failed only on its pending row from before routing, now removed (antenna: the kit has no antenna rules)
+   * - design, bench, coverage, mutants, size, lock
+     - pass
+   * - structure
+     - 8 unread AHB inputs (HBURST, HPROT, HTRANS[0]) not listed; now listed under ``[[allow]]``
+   * - drc
+     - 99,883 markers of V6.S.1-2-3 in the 520 of 2,600 windows that the deck ran, in the grid's M2 to M7 via stacks
+   * - electrical
+     - 46 pins over the slew limit at SS, worst 0.706 ns, on buffers of the fixed E-TAG outputs
+   * - slack
+     - setup -27.7 ps at SS (2 endpoints); hold -36.1 ps at FF (326 endpoints) and -11.6 ps at TT (5)
+   * - ir
+     - 1.90% on VDD and 1.95% on VSS against 1.5%
+
+When this revision of the record was written the run was still in its timing audits, and clocks, routing, sdc, exceptions, levels and record had not reported.
+

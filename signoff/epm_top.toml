@@ -97,6 +97,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after global placement"
 
+# AHB inputs that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave ignores HBURST and HPROT, and accepts NONSEQ and SEQ alike by testing HTRANS[1] alone (epm_ahb_slave, accept)"
+
 # fixed E-TAG bits
 [[allow]]
 what = "constant_output"

@@ -24,8 +24,10 @@ set_propagated_clock [all_clocks]
 
 # repair on routed wires
 # Extraction after detailed routing read slews up to 12% above these estimates and setup
-# 23 ps below them (run slice_route_112), so slew and capacitance keep 20% in hand, and setup 25 ps.
-repair_design -slew_margin 20 -cap_margin 20
+# 23 ps below them (run slice_route_112), so capacitance keeps 20% in hand and setup 25 ps. One
+# 43 um net read 36% more wire capacitance once routed than estimated here, and its 254 ps of
+# slew became 345 ps against 320 (run slice_signoff_2), so slew keeps 30%.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 15
 

@@ -57,7 +57,11 @@ report_corners
 
 set setup [expr {1e12 * [sta::worst_slack_scene SS max]}]
 set hold [expr {1e12 * [sta::worst_slack_scene FF min]}]
-if {$setup < 0 || $hold < 0} {
+# A routed net over the slew or capacitance limit needs a new buffer or a larger driver too.
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "repair: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $caps capacitance violations"
+if {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0} {
   # full repair on extracted wires
   # New and resized nets have no extracted wires, so setup and hold keep 5 ps in hand.
   global_route -start_incremental
