@@ -142,7 +142,7 @@ A first run was stopped after 35 minutes, when a make call without the routed sl
 
    * - Group
      - Result
-   * - lvs, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners, antenna
+   * - lvs, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners, antenna, clocks, sdc, exceptions, constrained
      - every item passes; each failed only on its pending row from before routing, now removed (antenna: the kit has no antenna rules)
    * - design, bench, coverage, mutants, size, lock
      - pass
@@ -157,5 +157,9 @@ A first run was stopped after 35 minutes, when a make call without the routed sl
    * - ir
      - 1.90% on VDD and 1.95% on VSS against 1.5%
 
-When this revision of the record was written the run was still in its timing audits, and clocks, routing, sdc, exceptions, levels and record had not reported.
+The run took 81 minutes and ended ``SIGNOFF FAIL epm_top``.
+Besides the groups above, clocks, sdc, exceptions and constrained passed every item but their pending rows from before routing, now removed, and goals passed.
+The routing group found the router's 3 M3 spacing violations by the strip's west edge, levels failed because the slice's own run fails, and record had no passing run to record.
+
+The picture is ``top_final.png``: M2 in the strip and the gaps, and the hops on M6 over the slices.
 

@@ -44,7 +44,7 @@ Closed:
 - bench, coverage and mutants at both levels
 - the slice from RTL to GDS on its derived outline, with two whole sign-off runs; in the second every group passes but slack and electrical, among them drc, lvs, routing, antenna, ir, grid, equiv, gatesim, crossings, clocks and the function groups (`runs/slice_signoff_2.rst`), and the scan flush of its final database passes (12 chains)
 - the top's hops: spread over the slice's height and counted on all of M6 by the global router, they stay on M6, and the top's global route ends with no overflow, setup +9.2 ps at SS and hold +2.4 ps at FF after repair, and every slice's registers within -5.9 to +18.1 ps of the strip's mean clock arrival at SS and FF (`runs/top_signoff.rst`)
-- the top from placement to GDS: detailed routing in 20 passes down to 3 violations, the final database with every supply pin connected, its GDS with the routed slice inside, and a whole sign-off run on it (`runs/top_signoff.rst`), in which lvs, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners and the function groups pass
+- the top from placement to GDS: detailed routing in 20 passes down to 3 violations, the final database with every supply pin connected, its GDS with the routed slice inside, and a whole sign-off run on it (`runs/top_signoff.rst`), in which lvs, clocks, sdc, exceptions, constrained, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners and the function groups pass
 - flat timing of the routed top with each slice copy's own netlist and parasitics at SS and FF (`make flat-timing`), its failing cases seen to fail (`make flat-timing-fails`), and the scan flush of the routed top (117 chains)
 - RTL freeze, at commit 3aa6744
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
