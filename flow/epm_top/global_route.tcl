@@ -12,15 +12,19 @@ set block [ord::get_db_block]
 set congestion_report build/epm_top/7_congestion.rpt
 source flow/epm_top/route_open.tcl
 source flow/epm_top/clock_balance.tcl
+source flow/epm_top/hold_repair.tcl
 puts "offsets on this route, before repair"
 clock_offsets
 
 # the margins of the repair stage
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 15
-
+# The router is put in its incremental mode ahead of hold repair: with the resizer on its own
+# estimates, the hold buffers' nets made outside that mode crashed the incremental route after
+# the legalization that follows (a segmentation fault, run top_rebuild).
 global_route -start_incremental
+repair_hold_on_fixed_wires 15 build/epm_top/7_global_route_hold.spef
+
 detailed_placement
 global_route -end_incremental -congestion_report_file build/epm_top/7_congestion_repaired.rpt -verbose
 check_placement -verbose

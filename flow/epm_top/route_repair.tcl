@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set congestion_report build/epm_top/7_repair_congestion.rpt
 source flow/epm_top/route_open.tcl
 source flow/epm_top/clock_balance.tcl
+source flow/epm_top/hold_repair.tcl
 
 # repair on routed wires
 # The routed and extracted top lost 37 ps of setup on a strip path against this stage's estimate
@@ -21,9 +22,12 @@ repair_design -slew_margin 30 -cap_margin 20
 # to 12 ps here (run record "Top sign-off run"), which repair takes in a few passes; on the first
 # trial, with 1,471 failing endpoints, setup repair took five minutes a pass.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 15
-
+# The router is put in its incremental mode ahead of hold repair: with the resizer on its own
+# estimates, the hold buffers' nets made outside that mode crashed the incremental route after
+# the legalization that follows (a segmentation fault, run top_rebuild).
 global_route -start_incremental
+repair_hold_on_fixed_wires 15 build/epm_top/7_route_repair_hold.spef
+
 detailed_placement
 global_route -end_incremental -congestion_report_file build/epm_top/7_repair_congestion_repaired.rpt -verbose
 

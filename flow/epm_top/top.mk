@@ -88,12 +88,12 @@ $(TOP)/7_route_balance.odb: $(TOP)/7_route_balance.inputs
 	$(TOP_OPENROAD) flow/epm_top/route_balance.tcl > $(TOP)/7_route_balance.log
 	@grep -E '^(balance|clock (SS|FF))' $(TOP)/7_route_balance.log | tail -17
 
-$(TOP)/7_route_repair.inputs: $(TOP)/7_route_balance.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/route_repair.tcl flow/epm_top/clock_balance.tcl constraints/epm_top.sdc
+$(TOP)/7_route_repair.inputs: $(TOP)/7_route_balance.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/route_repair.tcl flow/epm_top/clock_balance.tcl flow/epm_top/hold_repair.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/7_route_repair.odb: $(TOP)/7_route_repair.inputs
 	$(TOP_OPENROAD) flow/epm_top/route_repair.tcl > $(TOP)/7_route_repair.log
 	@grep -E '^((SS|FF) (max|min)|balance)' $(TOP)/7_route_repair.log
 
-$(TOP)/7_global_route.inputs: $(TOP)/7_route_repair.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/global_route.tcl flow/epm_top/clock_balance.tcl constraints/epm_top.sdc
+$(TOP)/7_global_route.inputs: $(TOP)/7_route_repair.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/global_route.tcl flow/epm_top/clock_balance.tcl flow/epm_top/hold_repair.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/7_global_route.odb: $(TOP)/7_global_route.inputs
 	$(TOP_OPENROAD) flow/epm_top/global_route.tcl > $(TOP)/7_global_route.log
 	@grep -E '^((SS|FF) (max|min)|Total )' $(TOP)/7_global_route.log
@@ -103,8 +103,14 @@ $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
 	$(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route.log
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
 
+# timing ECO on the routed top; with nothing to repair the routed database passes through
+$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
+	$(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
+
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
-$(TOP)/9_final.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/9_final.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
 	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log
