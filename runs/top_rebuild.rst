@@ -95,4 +95,48 @@ Trials
      - -7.3 against its 15 ps margin, still repairing
      - setup repair cleared all 397 endpoints; hold repair started on 2,841 endpoints (worst ``u_slice_7/scan_in[7]``) and was stopped after 14 minutes, when the session had to end, so the stage wrote no database
 
-Next: the three routing stages from the balance stage, detailed route, the final stage and a whole sign-off run of the top, then flat timing and our own checks (``make signoff``).
+Hold repair at global route
+---------------------------
+
+The repair stage was run again from the balance stage's database of commit 4f5a455.
+
+* Setup repair cleared its 397 endpoints again, and hold repair on the estimate from the global route started on 3,003 endpoints below the 15 ps margin (worst -22.9 ps at FF, ``u_slice_7/scan_in[7]``, TNS -3,413 ps).
+  It had made no pass after 50 minutes: a debugger's stack showed the resizer routing again, for each hold buffer, every net that it had touched, and the router rebuilding the usage of its whole grid each time.
+* The estimate was written out as parasitics and read back.
+  The reader then dropped the internal nodes of the 48 nets named like an instance (the clock trunk's and the balance's), taking them for that instance's pins (STA-1652), and the hold picture moved (2,288 endpoints, worst -13.9 ps, in the strip): such nets are now renamed first, and the stage stops if the reader meets a pin that does not exist.
+* Read back over the router's estimate, the resizer still routed again for every buffer.
+  Put on placement estimates, which it updates without routing, with the route's estimate read over them, it repaired all 3,003 endpoints with 3,833 hold buffers in 8 minutes, to +8.6 ps (below the 15 ps margin on a few, RSZ-0064).
+* Legalization went through, and the incremental route after it then stopped on a segmentation fault; with the router put in its incremental mode ahead of hold repair, the stage ran to its end (``flow/epm_top/hold_repair.tcl``, commit 286627a).
+* The balance after repair read the slices +25.8 to +59.0 ps from the strip's mean and added two BUFx4 on the strip's root (-2.9 to +9.7 ps after), which left setup at -15.9 ps and hold at -12.9 ps at the stage's end, for the last repair stage on a fresh route.
+
+The last repair stage (``global_route.tcl``) then ran on a fresh route of that database.
+With the router knowing the clock nets, the fresh route read the slices +0.2 to +12.3 ps from the strip's mean, where the repair stage's balance had left -2.9 to +9.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - fresh route, before repair
+     - missed on 515 endpoints against 40 ps
+     - -38.5 on 448 endpoints against 15 ps
+     - 23 buffers for 18 slew misses
+   * - after repair
+     - +1.9
+     - +3.1
+     - 1,349 cells resized, 377 hold buffers; no overflow; 48,683 cells in all, 83% of the area outside the slices
+
+The worst setup paths are the flow's own: from the ``scan_in`` ports, timed against the 1 ns clock with 400 ps of input delay, into scan inputs behind up to a dozen hold buffers that the same ports' hold checks call for; in shift mode sign-off times them against 10 ns.
+Detailed routing started from this database with 12 threads.
+
+Timing ECO on the routed top
+----------------------------
+
+A stage on the routed database ahead of the final stage (``flow/epm_top/eco.tcl``) extracts it in a session of its own (extraction drops the router's patches from the database), times it at SS and FF, and repairs where setup misses 5 ps or hold 8 ps: first by threshold swaps, which keep every wire, then by repair, with only new cells moved and the changed nets routed again incrementally.
+With nothing to repair it passes the routed database through.
+It was tried on the routed top of ``top_signoff`` (an older slice under the new views, so its figures are not the rebuilt top's): five threshold swaps took setup from -27.7 to +6.5 ps at SS, and hold repair added 907 cells, legalized with every other cell locked, in about four minutes.
+The detailed router then began a full first pass over the whole top at 31 GB and was stopped after 12 minutes, so how long an ECO route of the top takes is not known.
+
+Next: detailed route, the ECO and final stages and a whole sign-off run of the top, then flat timing and our own checks (``make signoff``).
