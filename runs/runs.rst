@@ -124,3 +124,12 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 3 after twenty passes
      - 1037.184 x 244.608 um, 44,529 cells routed
+   * - ``top_rebuild``
+     - top
+     - global route; detailed route stopped at its eleventh pass
+     - +1.9 (global route)
+     - 0
+     - +3.1 (global route)
+     - 0
+     - 61 after ten passes
+     - 1037.184 x 244.608 um, 48,683 cells at global route

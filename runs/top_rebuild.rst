@@ -3,7 +3,7 @@ Top rebuilt on the signed-off slice, to global route
 
 After the whole sign-off run of the top (``top_signoff``) the top was rebuilt from its floorplan with 6 threads on the views of the signed-off slice (``slice_signoff_3``), with a fix for each of that run's misses.
 The first trials ran in a separate build on the views of the slice of ``slice_signoff_2``; the rest ran in the main build (``make build/epm_top/7_global_route.odb SLICE_DB=build/epm_slice/9_final.odb``).
-The top has not been routed in detail again, so none of these fixes has been measured by a sign-off run yet.
+The top's detailed route has not ended since, so none of these fixes has been measured by a sign-off run yet.
 
 Fixes and what they were judged on
 ----------------------------------
@@ -131,6 +131,34 @@ With the router knowing the clock nets, the fresh route read the slices +0.2 to 
 The worst setup paths are the flow's own: from the ``scan_in`` ports, timed against the 1 ns clock with 400 ps of input delay, into scan inputs behind up to a dozen hold buffers that the same ports' hold checks call for; in shift mode sign-off times them against 10 ns.
 Detailed routing started from this database with 12 threads.
 
+Detailed route
+--------------
+
+``make build/epm_top/8_detail_route.odb`` ran on that database with 12 threads from commit eb5cfb7 (20 passes at most, as before).
+The router's peak was 28.5 GB, against 42 GB on the route of ``top_signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+   * - first
+     - 34,882
+     - 27 minutes
+   * - second to fourth
+     - 6,936, 6,537, 904
+     - 37, 20 and 20 minutes
+   * - fifth to tenth
+     - 276, 132, 97, 64, 63, 61
+     - 12 minutes falling to 9, then 15, 10 and 9
+   * - eleventh
+     - running
+     - the route stood 2 hours 55 minutes from its start
+
+After the tenth pass the 61 left were 26 M3 spacing and 33 M3 short violations and 2 M4 spacing violations, whose places the router reports only at its end.
+The route did not end within the session and was stopped with it, so it wrote no database; it is to run again, and its stubborn passes to be read from the router's report before then.
+
 Timing ECO on the routed top
 ----------------------------
 
@@ -139,4 +167,4 @@ With nothing to repair it passes the routed database through.
 It was tried on the routed top of ``top_signoff`` (an older slice under the new views, so its figures are not the rebuilt top's): five threshold swaps took setup from -27.7 to +6.5 ps at SS, and hold repair added 907 cells, legalized with every other cell locked, in about four minutes.
 The detailed router then began a full first pass over the whole top at 31 GB and was stopped after 12 minutes, so how long an ECO route of the top takes is not known.
 
-Next: detailed route, the ECO and final stages and a whole sign-off run of the top, then flat timing and our own checks (``make signoff``).
+Next: find the stubborn M3 violations, detailed route again, the ECO and final stages and a whole sign-off run of the top, then flat timing and our own checks (``make signoff``).
