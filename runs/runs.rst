@@ -126,10 +126,10 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 1037.184 x 244.608 um, 44,529 cells routed
    * - ``top_rebuild``
      - top
-     - global route; detailed route stopped at its eleventh pass
+     - global route; detailed route stopped in its thirteenth pass
      - +1.9 (global route)
      - 0
      - +3.1 (global route)
      - 0
-     - 61 after ten passes
+     - 58 after twelve passes
      - 1037.184 x 244.608 um, 48,683 cells at global route

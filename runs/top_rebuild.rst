@@ -152,11 +152,14 @@ The router's peak was 28.5 GB, against 42 GB on the route of ``top_signoff``.
    * - fifth to tenth
      - 276, 132, 97, 64, 63, 61
      - 12 minutes falling to 9, then 15, 10 and 9
-   * - eleventh
-     - running
-     - the route stood 2 hours 55 minutes from its start
+   * - eleventh and twelfth
+     - 58, 58
+     - 8 minutes each
+   * - thirteenth
+     - running when the session ended
+     - the route stood 3 hours 20 minutes from its start
 
-After the tenth pass the 61 left were 26 M3 spacing and 33 M3 short violations and 2 M4 spacing violations, whose places the router reports only at its end.
+After the tenth pass the 61 left were 26 M3 spacing and 33 M3 short violations and 2 M4 spacing violations; after the twelfth, 26 M3 spacing and 32 M3 short violations. The router reports their places only at its end.
 The route did not end within the session and was stopped with it, so it wrote no database; it is to run again, and its stubborn passes to be read from the router's report before then.
 
 Timing ECO on the routed top
