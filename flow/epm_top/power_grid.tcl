@@ -45,9 +45,18 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.
 # Stacked vias join the rails to M7 where no slice is below.
 # M6 to M7 and M8 to M9 need wider cut pitches than pdngen's default to pass the deck's via spacing.
 # The stack's V6 arrays too: at the default 66 nm pitch their cuts stand 34 nm apart against the
-# deck's 45 (V6.S.1-2-3, run top_signoff); at 78 nm they stand 46 nm apart, seven cuts to a strap.
+# deck's 45 (V6.S.1-2-3, run top_signoff); at 78 nm they stand 46 nm apart.
+# Each stack has two cuts a layer, not the seven that fill a strap's width: a full stack left a
+# pad of 0.496 by 0.034 um across the M3 and M5 tracks at every rail under every strap, a fifth
+# of the strip's width. The last violations of both detailed routes of the top were on M3: three
+# spacings to those VSS pads (run top_signoff), and 58 spacings and shorts whose places the
+# stopped route never reported (run top_rebuild). With two cuts a pad is 0.106 um wide,
+# and global routing of the placed top counts 19% more M3 and 18% more M5 (run top_grid_stacks).
+# Two cuts a layer add about 24 ohm to a stack (the platform's via resistances); an estimate of
+# 100 mW in the strip, over its 7,700 stacks a rail, puts 0.5 mV more on a stack, under 0.1% of
+# the supply. Sign-off's drop analysis measures it.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
