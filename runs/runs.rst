@@ -133,3 +133,12 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 58 after twelve passes
      - 1037.184 x 244.608 um, 48,683 cells at global route
+   * - ``top_grid_stacks``
+     - top
+     - global route of the placed top, before the clock tree, on preliminary slice views
+     -
+     -
+     -
+     - 0 (7 extra iterations, against 9 with full stacks)
+     -
+     - 1037.184 x 244.608 um, 38,717 top cells placed
