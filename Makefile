@@ -128,11 +128,18 @@ own-checks: xcheck xcheck-fails scan-flush scan-flush-fails
 # Every level from RTL to GDS, then the whole sign-off of each level, the scan flush of the
 # final databases, flat timing and our own target checks. It takes hours and runs outside CI.
 .PHONY: signoff
+# The slice's sign-off runs beside the top's flow, which leaves most of the machine free until
+# the top's detailed route; its output goes to its own log.
 signoff: route own-checks
-	$(MAKE) top-route slice-views SLICE_DB=$(SLICE)/9_final.odb
+	@mkdir -p $(CHECK)
 	status=0; \
+	signoff run signoff/epm_slice.toml --out $(CHECK)/signoff_slice > $(CHECK)/signoff_slice.log 2>&1 & slice=$$!; \
+	route=0; \
+	$(MAKE) top-route slice-views SLICE_DB=$(SLICE)/9_final.odb || route=1; \
+	wait $$slice || status=1; \
+	tail -n 5 $(CHECK)/signoff_slice.log; \
+	if [ $$route -ne 0 ]; then exit 1; fi; \
 	$(MAKE) scan-flush-top scan-flush-top-fails SLICE_DB=$(SLICE)/9_final.odb TOP_SCAN_DB=$(TOP)/9_final.odb || status=1; \
-	signoff run signoff/epm_slice.toml --out $(CHECK)/signoff_slice || status=1; \
 	signoff run signoff/epm_top.toml --out $(CHECK)/signoff_top || status=1; \
 	$(MAKE) -k targets targets-fails flat-timing flat-timing-fails || status=1; \
 	exit $$status
