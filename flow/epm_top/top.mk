@@ -99,9 +99,15 @@ $(TOP)/7_global_route.odb: $(TOP)/7_global_route.inputs
 	$(TOP_OPENROAD) flow/epm_top/global_route.tcl > $(TOP)/7_global_route.log
 	@grep -E '^((SS|FF) (max|min)|Total )' $(TOP)/7_global_route.log
 
-$(TOP)/8_detail_route.inputs: $(TOP)/7_global_route.odb flow/epm_top/detail_route.tcl
+# detailed route in two stages, each with its own database (flow/epm_top/detail_route.tcl)
+$(TOP)/8_detail_route_first.inputs: $(TOP)/7_global_route.odb flow/epm_top/detail_route.tcl
+$(TOP)/8_detail_route_first.odb: $(TOP)/8_detail_route_first.inputs
+	DRT_STAGE=first $(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route_first.log
+	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route_first.log | tail -3
+
+$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb flow/epm_top/detail_route.tcl
 $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
-	$(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route.log
+	DRT_STAGE=rest $(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route.log
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
 
 # timing ECO on the routed top; with nothing to repair the routed database passes through
