@@ -6,7 +6,9 @@
 #   DRT_STAGE=rest   from that database to the end, to 8_detail_route.odb
 # The router marks every net that has wires as routed already, and in its first three passes on
 # such a database it routes only the nets without wires; from the fourth it repairs violations as
-# in one run. The second stage allows 20 passes.
+# in one run. Seen on the flow's own small example design (gcd): one pass left 9 violations, the
+# second run's first three passes held 13 as counted afresh, and its fourth ended at none. The
+# route guides stay in the database. The second stage allows 20 passes.
 if {![info exists ::env(DRT_STAGE)] || $::env(DRT_STAGE) ni {first rest}} {
   error "DRT_STAGE names the stage of the top's detailed route: first or rest"
 }
