@@ -142,3 +142,21 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0 (7 extra iterations, against 9 with full stacks)
      -
      - 1037.184 x 244.608 um, 38,717 top cells placed
+   * - ``clean_build`` (slice)
+     - slice
+     - GDS and SIGNOFF PASS, from an empty build folder
+     - +11.0
+     - 0
+     - +4.5 in every mode
+     - 0
+     - 0
+     - 51.5% of 112.32 x 224.64 um, 29,738 cells
+   * - ``clean_build`` (top)
+     - top
+     - global route; detailed route begun in two stages
+     - +11.2 (global route)
+     - 0
+     - +14.5 (global route)
+     - 0
+     - see the record
+     - 1037.184 x 244.608 um, 47,001 cells at global route

@@ -1,0 +1,68 @@
+Clean build (``clean_build``)
+=============================
+
+``make signoff`` was started on an empty build folder from commit 94bbc2e, on a machine new to the project, with nothing carried over from earlier builds.
+The top's stages ran on the sources of commit 35c1021 (two cuts a layer in the grid's M2 to M7 stacks, run ``top_grid_stacks``), which landed before the target reached them; the slice's sources are those of commit d9a6e8f, unchanged since.
+The slice's sign-off was run by hand beside the top's flow (``signoff run signoff/epm_slice.toml --out build/check/signoff_slice_clean``), as ``make signoff`` now does itself (commit f8a6e72); the running target still held its earlier recipe, which runs it after the top.
+
+Slice
+-----
+
+Every stage repeated the figures of ``slice_signoff_3`` exactly: 29,738 cells without taps or fill at global route, no routing violation after nine passes, 256,495 um of wire and 351,470 vias, setup +11.0 ps at SS and hold +4.5 ps at FF on the final database.
+
+.. list-table:: Slice stage times on this machine, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synthesis to detailed placement
+     - 5
+   * - clock tree
+     - 5
+   * - global route and repair
+     - 16
+   * - detailed route
+     - 107 (passes of 26, 25 and about 20 minutes, then shorter), against 47 in ``slice_signoff_3``
+   * - repair after routing, final database, GDS
+     - 6
+
+The detailed route took 2.3 times as long as on the machine of ``slice_signoff_3`` with the same thread count and the same passes, violations and wire, so this machine routes about half as fast.
+
+``signoff run signoff/epm_slice.toml`` on the rebuilt slice ended ``SIGNOFF PASS epm_slice``: 28 groups passed, and frozen, antenna, rebuilt, levels, goals and faults did not apply; it took 22 minutes.
+Its figures equal those of ``slice_signoff_3``: setup +11.0 ps, hold +4.5 ps, 63.802 mW, 2.565e5 um of wire, 937.5 lookups and bindings a kilocycle.
+
+The target's own checks ran on the rebuilt slice and passed: the four-state reset simulation and its two failing cases, and the scan flush of the placed slice (12 chains of 359 flops, inverting) and its failing case.
+
+Top
+---
+
+The top's placement and clock tree repeated the figures of ``top_rebuild``: 38,703 top cells placed with 2,316 repeaters, setup -19.5 ps at SS after placement, five BUFx4 on the strip's root and offsets -18.8 to +19.6 ps on estimated wires.
+From global route on, the grid of two cuts a layer gives the router other resources, and the figures part from that run's.
+
+.. list-table:: Top stages on this machine, 6 threads
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Figures at the stage's end
+   * - floorplan, grid, placement, trunk
+     - 6
+     - 38,703 top cells; setup -19.5 ps at SS
+   * - clock tree
+     - 12
+     - setup -100.3 ps at SS before routing, hold +9.8 ps at FF
+   * - balance on routed wires
+     - 7
+     - offsets -105.5 to -59.0 ps before, -12.5 to +7.9 ps after five rounds (12 delay buffers in, 2 out)
+   * - repair on a new route
+     - 26
+     - setup repair on 380 endpoints; hold repair on 2,450 endpoints with 2,434 hold buffers (3,833 in ``top_rebuild``); setup +6.7 ps, hold +10.1 ps after it, offsets -12.6 to +7.4 ps
+   * - last repair on a fresh route
+     - 9
+     - no overflow; setup +11.2 ps at SS and hold +14.5 ps at FF; offsets -12.6 to +7.5 ps; 47,001 cells (48,683 in ``top_rebuild``)
+
+The fresh route before the last repair read setup +44.3 ps and hold -15.3 ps on one endpoint; 136 hold buffers and 12 repair buffers mended it.
+Against ``top_rebuild`` (setup +1.9 ps, hold +3.1 ps, offsets -0.2 to +12.3 ps at the same stage) the top now enters detailed routing with 9 ps more setup and 11 ps more hold in hand, and 1,682 fewer cells.
+
+``make signoff`` stopped at the top's detailed route, as intended: the route was split into two stages that each write a database (commit 77328f8), and the target's running make still held the rule of one stage, whose script now refuses to run without naming its stage.
+The first stage was then started by hand with 12 threads (``make build/epm_top/8_detail_route_first.odb``).
