@@ -7,7 +7,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 
 ![routed slice](runs/slice_final.png)
 
-The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`; the same database as `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
+The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_final.png` (`runs/top_signoff.rst`): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
 **The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit 693558d). The top's last whole `signoff run` (`runs/top_signoff.rst`, on the slice before that one) has the misses listed below; every open item stands in `signoff/pending` with its figure, and the top is being rebuilt on the signed-off slice with the fixes for them.
