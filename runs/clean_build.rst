@@ -66,3 +66,108 @@ Against ``top_rebuild`` (setup +1.9 ps, hold +3.1 ps, offsets -0.2 to +12.3 ps a
 
 ``make signoff`` stopped at the top's detailed route, as intended: the route was split into two stages that each write a database (commit 77328f8), and the target's running make still held the rule of one stage, whose script now refuses to run without naming its stage.
 The first stage was then started by hand with 12 threads (``make build/epm_top/8_detail_route_first.odb``).
+
+Detailed route, first stage
+---------------------------
+
+The first stage (three passes, 12 threads, commit 693558d) began at 03:18.
+Its first pass took 59 minutes (27 in ``top_rebuild`` on the earlier machine) and left 27,839 violations with 640,807 um of wire, against 34,882 there; the router peaked at 24.4 GB (28.5 there).
+
+.. list-table:: Violations after the first pass, by layer (the router's table)
+   :header-rows: 1
+
+   * - Kind
+     - M1
+     - M2
+     - V2
+     - M3
+     - V3
+     - M4
+     - V4
+     - M5
+     - V5
+     - M6
+     - V6
+     - M7
+   * - cut spacing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 229
+     - 0
+     - 79
+     - 0
+     - 888
+     - 0
+     - 1890
+     - 0
+   * - end of line
+     - 0
+     - 988
+     - 0
+     - 289
+     - 0
+     - 104
+     - 0
+     - 8
+     - 0
+     - 131
+     - 0
+     - 60
+   * - metal spacing
+     - 48
+     - 1143
+     - 0
+     - 1456
+     - 0
+     - 217
+     - 0
+     - 42
+     - 0
+     - 491
+     - 0
+     - 264
+   * - recheck
+     - 6
+     - 1839
+     - 0
+     - 1347
+     - 0
+     - 419
+     - 0
+     - 179
+     - 0
+     - 291
+     - 0
+     - 50
+   * - short
+     - 0
+     - 1745
+     - 89
+     - 1243
+     - 23
+     - 110
+     - 9
+     - 552
+     - 61
+     - 2180
+     - 201
+     - 417
+   * - end-of-line keep-out
+     - 0
+     - 5541
+     - 0
+     - 1047
+     - 0
+     - 465
+     - 0
+     - 158
+     - 0
+     - 1117
+     - 0
+     - 423
+
+Most of them lie on M2 (the strip's pin access), then M3 and M6 (the hops over the slices) and the V6 cuts where the hops meet the M7 straps.
+The later passes of this stage had not ended when this record was written; at this machine's pace the stage ends about three hours after it began, and the second stage (``make build/epm_top/8_detail_route.odb``) takes it up from its database.
+Nothing of the routed top has been extracted, timed or signed off in this build.
