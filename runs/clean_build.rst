@@ -168,6 +168,6 @@ Its first pass took 59 minutes (27 in ``top_rebuild`` on the earlier machine) an
      - 0
      - 423
 
-Most of them lie on M2 (the strip's pin access), then M3 and M6 (the hops over the slices) and the V6 cuts where the hops meet the M7 straps.
+By layer, M2 holds 11,256 of them, M3 5,382, M6 4,210 and V6 2,091; where they lie was not read (the router reports places only at its end).
 The later passes of this stage had not ended when this record was written; at this machine's pace the stage ends about three hours after it began, and the second stage (``make build/epm_top/8_detail_route.odb``) takes it up from its database.
 Nothing of the routed top has been extracted, timed or signed off in this build.
