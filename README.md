@@ -78,6 +78,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
+The top's detailed route runs in two stages with a database each (`build/epm_top/8_detail_route_first.odb`, three passes, then `8_detail_route.odb`), since on a slow machine it outlasts a working session; `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
