@@ -67,6 +67,8 @@ Against ``top_rebuild`` (setup +1.9 ps, hold +3.1 ps, offsets -0.2 to +12.3 ps a
 ``make signoff`` stopped at the top's detailed route, as intended: the route was split into two stages that each write a database (commit 77328f8), and the target's running make still held the rule of one stage, whose script now refuses to run without naming its stage.
 The first stage was then started by hand with 12 threads (``make build/epm_top/8_detail_route_first.odb``).
 
+The scan flush of the top's global-route database of this build, with the rebuilt slice's final database in each slice's place (``make scan-flush-top TOP_SCAN_DB=build/epm_top/7_global_route.odb``), passed: 117 chains (the top's 21 and the slices' 96), 433 shifts, each chain inverting and passing, with the hold buffers of both repair stages (2,434 and 136) in place.
+
 Detailed route, first stage
 ---------------------------
 
