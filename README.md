@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_final.png` (`runs/top_signoff.rst`): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit 693558d). The top's last whole `signoff run` (`runs/top_signoff.rst`, on the slice before that one) has the misses listed below; every open item stands in `signoff/pending` with its figure, and the top is being rebuilt on the signed-off slice with the fixes for them.
+**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72). The top's last whole `signoff run` (`runs/top_signoff.rst`, on the slice before that one) has the misses listed below; every open item stands in `signoff/pending` with its figure, and the top is being rebuilt on the signed-off slice with the fixes for them.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -57,7 +57,7 @@ Open (each in `signoff/pending` or below):
 - the top's size: about 2.8 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (the upper counter half, reached only after 65,536 reports); slice 23, 93 and 110 for the same reasons
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
-- `make signoff` has not yet run to its end: started on an empty build folder (`runs/clean_build.rst`), it rebuilt and signed off the slice and took the top to global route in 3 hours 20 minutes, and stopped at the top's detailed route when that was split in two stages; the top's detailed route is longer than a working session on this machine, so the target cannot end within one
+- `make signoff` has not yet run to its end: started on an empty build folder (`runs/clean_build.rst`), it rebuilt the slice (whose sign-off was run by hand beside the top's flow, as the target now does itself) and took the top to global route in 3 hours 20 minutes, and stopped at the top's detailed route when that was split in two stages; the top's detailed route is longer than a working session on this machine, so the target cannot end within one
 - the kit-update ECO and the hand-off views are not started
 
 ## Building
