@@ -3,7 +3,7 @@ Clean build (``clean_build``)
 
 ``make signoff`` was started on an empty build folder from commit 94bbc2e, on a machine new to the project, with nothing carried over from earlier builds.
 The top's stages ran on the sources of commit 35c1021 (two cuts a layer in the grid's M2 to M7 stacks, run ``top_grid_stacks``), which landed before the target reached them; the slice's sources are those of commit d9a6e8f, unchanged since.
-The slice's sign-off was run by hand beside the top's flow (``signoff run signoff/epm_slice.toml --out build/check/signoff_slice_clean``), as ``make signoff`` now does itself (commit f8a6e72); the running target still held its earlier recipe, which runs it after the top.
+The slice's sign-off was run by hand beside the top's flow at commit f8a6e72 (``signoff run signoff/epm_slice.toml --out build/check/signoff_slice_clean``), as ``make signoff`` now does itself (commit f8a6e72); the running target still held its earlier recipe, which runs it after the top.
 
 Slice
 -----
