@@ -153,10 +153,10 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 51.5% of 112.32 x 224.64 um, 29,738 cells
    * - ``clean_build`` (top)
      - top
-     - global route; detailed route begun in two stages
+     - global route; detailed route in the first of two stages
      - +11.2 (global route)
      - 0
      - +14.5 (global route)
      - 0
-     - see the record
+     - 3,537 after two passes
      - 1037.184 x 244.608 um, 47,001 cells at global route
