@@ -172,5 +172,6 @@ Its first pass took 59 minutes (27 in ``top_rebuild`` on the earlier machine) an
 
 By layer, M2 holds 11,256 of them, M3 5,382, M6 4,210 and V6 2,091; where they lie was not read (the router reports places only at its end).
 The second pass took 71 minutes (37 in ``top_rebuild``) and left 3,537 violations against 6,936 there, at a peak of 26.3 GB: 1,841 on M2, 1,189 on M3, 229 on M4, 28 on M6 and 79 on V6 (M6 had held 4,210 and V6 2,091 after the first pass).
-The third pass, the stage's last, began at 05:29 and had not ended when this record was written; at this machine's pace the stage ends about three hours after it began, and the second stage (``make build/epm_top/8_detail_route.odb``) takes it up from its database.
+The third pass, the stage's last, began at 05:29 and had not ended when this record was written; by these pass times the stage should end about three hours after it began, and the second stage (``make build/epm_top/8_detail_route.odb``) takes it up from its database.
 Nothing of the routed top has been extracted, timed or signed off in this build.
+The stage's database stands only in this build folder: with an empty one, the top's flow runs again from synthesis.
