@@ -26,7 +26,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # The first full route of the top was down to 5 violations after 16 passes (about three hours)
 # and then stalled in three-minute stubborn passes, so the router stops after 20 passes and what
 # is left goes to sign-off's routing check and the pending list (run record "Top sign-off run").
+# A report after every pass gives the places of the violations while the route still runs.
 detailed_route -output_drc ${out}_drc.rpt \
+  -drc_report_iter_step 1 \
   -output_maze ${out}_maze.log \
   -droute_end_iter $passes \
   -verbose 1
