@@ -1,10 +1,10 @@
 TOP := build/epm_top
 VIEWS := build/epm_slice_views
 TOP_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
-# Detailed routing of the top takes most of its run and runs alone, with 12 threads: its first
-# pass took 27 minutes with 12 against 38 with 10, and the router's memory hardly follows the
-# thread count (42 GB with 10, 43 GB with 12, of the machine's 47).
-TOP_ROUTE_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
+# Detailed routing of the top takes most of its run and runs alone, with 14 of the machine's 15
+# threads: its first pass took 27 minutes with 12 against 38 with 10, and the router's memory
+# hardly follows the thread count (24 to 26 GB with 12 on a grid of two cuts a layer).
+TOP_ROUTE_OPENROAD := openroad -no_init -no_splash -threads 14 -exit
 
 # The slice's preliminary views come from its placed database.
 SLICE_DB ?= $(SLICE)/5_detail_place.odb
