@@ -187,5 +187,6 @@ scan-flush-fails: $(SLICE)/5_detail_place.odb
 include flow/epm_top/scan.mk
 include flow/checks.mk
 include flow/epm_top/flat.mk
+include flow/handoff.mk
 
 FORCE:

@@ -75,6 +75,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make scan-flush-top` | the scan shift simulation through every chain of the placed top, slice chains included |
 | `make targets` | our own checks of the targets that sign-off does not measure, on the final databases |
 | `make flat-timing` | flat timing of the top with every slice copy's netlist and parasitics, and each slice's clock arrival against the strip's mean, at SS and FF |
+| `make handoff` | the hand-off views of both levels from their final databases, in `build/handoff`: GDS, abstract LEF, pin order, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode |
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
