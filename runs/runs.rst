@@ -160,3 +160,21 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 3,537 after two passes
      - 1037.184 x 244.608 um, 47,001 cells at global route
+   * - ``clean_build_2`` (slice)
+     - slice
+     - GDS and SIGNOFF PASS, from an empty build folder
+     - +11.0
+     - 0
+     - +4.5 in every mode
+     - 0
+     - 0
+     - 51.5% of 112.32 x 224.64 um, 29,738 cells
+   * - ``clean_build_2`` (top)
+     - top
+     - global route; detailed route in the first of two stages, 14 threads
+     - +11.2 (global route)
+     - 0
+     - +14.5 (global route)
+     - 0
+     - 3,537 after two passes, 3,391 of them in the strip
+     - 1037.184 x 244.608 um, 47,001 cells at global route

@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_final.png` (`runs/top_signoff.rst`): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72). The top's last whole `signoff run` (`runs/top_signoff.rst`, on the slice before that one) has the misses listed below; every open item stands in `signoff/pending` with its figure, and the top is being rebuilt on the signed-off slice with the fixes for them.
+**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top's last whole `signoff run` (`runs/top_signoff.rst`, on the slice before that one) has the misses listed below; every open item stands in `signoff/pending` with its figure, and the top is being rebuilt on the signed-off slice with the fixes for them.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -43,7 +43,8 @@ Closed:
 - the bench: twelve runs from the specification at the top and one at the slice's own ports, with the throughput and latency figures
 - bench, coverage and mutants at both levels
 - the slice from RTL to GDS on its derived outline, signed off: `SIGNOFF PASS epm_slice` with every group passing, its figures in `runs/signoff.csv` (`runs/slice_signoff_3.rst`); the scan flush of the final database of `slice_signoff_2` passed (12 chains)
-- the slice rebuilt by `make signoff` from an empty build folder on another machine: every stage repeated its figures exactly (29,738 cells, 256,495 um of wire, setup +11.0 ps, hold +4.5 ps), and its sign-off ended `SIGNOFF PASS epm_slice` again (`runs/clean_build.rst`)
+- the slice rebuilt by `make signoff` from an empty build folder on another machine: every stage repeated its figures exactly (29,738 cells, 256,495 um of wire, setup +11.0 ps, hold +4.5 ps), and its sign-off ended `SIGNOFF PASS epm_slice` again (`runs/clean_build.rst`); a second rebuild on another new machine repeated them once more and passed again (`runs/clean_build_2.rst`)
+- the slice's hand-off views from its final database (`make handoff-slice`): GDS, abstract, pin order, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode (`runs/clean_build_2.rst`)
 - the top's hops: spread over the slice's height and counted on all of M6 by the global router, they stay on M6, and the top's global route ends with no overflow, setup +9.2 ps at SS and hold +2.4 ps at FF after repair, and every slice's registers within -5.9 to +18.1 ps of the strip's mean clock arrival at SS and FF (`runs/top_signoff.rst`)
 - the top from placement to GDS: detailed routing in 20 passes down to 3 violations, the final database with every supply pin connected, its GDS with the routed slice inside, and a whole sign-off run on it (`runs/top_signoff.rst`), in which lvs, clocks, sdc, exceptions, constrained, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners and the function groups pass
 - flat timing of the routed top with each slice copy's own netlist and parasitics at SS and FF (`make flat-timing`), its failing cases seen to fail (`make flat-timing-fails`), and the scan flush of the routed top (117 chains)
@@ -52,13 +53,14 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or below):
-- the top's sign-off misses (`runs/top_signoff.rst`, `signoff/pending`): setup -27.7 ps at SS on 2 strip endpoints; hold -36.1 ps at FF on 326 endpoints into the slices, and slices 0, 1 and 3 up to +42.7 ps from the strip's mean clock in flat timing; 99,883 V6 spacing markers in the top grid's via stacks; 46 pins over the slew limit on the buffers of the fixed E-TAG outputs; static IR drop of 1.90% and 1.95% against 1.5%; and 3 routing violations (M3 spacing to VSS by the strip's west edge). Each has a fix in the flow, judged short of a sign-off run (`runs/top_rebuild.rst`): a cut pitch on the grid's via stacks, leaves beside the slice clock pins, the constant outputs' buffers at their pins, supply pins in pieces in the slice abstract (0.17% in an own analysis), larger repair margins and a balance of the routed clock ahead of repair. The rebuilt top has reached detailed routing (`runs/clean_build.rst`, commit 693558d): on a grid whose M2 to M7 stacks have two cuts a layer instead of seven (their M3 pads had crossed a fifth of the strip's M3 and M5 tracks, and the last violations of both earlier detailed routes were on M3; `runs/top_grid_stacks.rst`), its last global-route stage ends with no overflow, setup +11.2 ps at SS, hold +14.5 ps at FF, every slice within -12.6 to +7.5 ps of the strip's mean clock, and 47,001 cells. Its detailed route now runs in two stages that each write a database, since on this machine it outlasts a working session (the slice's took 2.3 times as long as before); its first two passes left 27,839 and 3,537 violations (34,882 and 6,936 on the earlier grid) in 59 and 71 minutes at up to 26.3 GB, and the first stage (three passes, 12 threads) was in its third pass when these figures were written; no database of it has been read. A timing ECO stage on the routed database (`flow/epm_top/eco.tcl`) stands between detailed route and the final stage, tried on the older routed top up to its detailed route only.
+- the top's sign-off misses (`runs/top_signoff.rst`, `signoff/pending`): setup -27.7 ps at SS on 2 strip endpoints; hold -36.1 ps at FF on 326 endpoints into the slices, and slices 0, 1 and 3 up to +42.7 ps from the strip's mean clock in flat timing; 99,883 V6 spacing markers in the top grid's via stacks; 46 pins over the slew limit on the buffers of the fixed E-TAG outputs; static IR drop of 1.90% and 1.95% against 1.5%; and 3 routing violations (M3 spacing to VSS by the strip's west edge). Each has a fix in the flow, judged short of a sign-off run (`runs/top_rebuild.rst`): a cut pitch on the grid's via stacks, leaves beside the slice clock pins, the constant outputs' buffers at their pins, supply pins in pieces in the slice abstract (0.17% in an own analysis), larger repair margins and a balance of the routed clock ahead of repair. The rebuilt top has reached detailed routing (`runs/clean_build.rst`, commit 693558d): on a grid whose M2 to M7 stacks have two cuts a layer instead of seven (their M3 pads had crossed a fifth of the strip's M3 and M5 tracks, and the last violations of both earlier detailed routes were on M3; `runs/top_grid_stacks.rst`), its last global-route stage ends with no overflow, setup +11.2 ps at SS, hold +14.5 ps at FF, every slice within -12.6 to +7.5 ps of the strip's mean clock, and 47,001 cells. Its detailed route runs in two stages that each write a database, since it outlasts a working session on machines of this kind. Rebuilt again from an empty build folder (`runs/clean_build_2.rst`, commit aed7c39), the top repeated every figure up to global route, and the first stage with 14 threads left 27,839 and 3,537 violations after its first two passes, the counts of `runs/clean_build.rst`, in 49 and 61 minutes (59 and 71 with 12 threads). The router's report after the second pass puts 3,391 of the 3,537 in the strip, on M2 and M3 across its whole width, where the strip's cells fill 54.2% of its rows against 4.5% in the gaps: the strip, sized for 40% of the logic as synthesized, is too dense for a short route, and a wider strip is the next fix, not yet tried. The stage's third pass was running when these figures were written, and no routed database of the top has been read in either build. A timing ECO stage on the routed database (`flow/epm_top/eco.tcl`) stands between detailed route and the final stage, tried on the older routed top up to its detailed route only.
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the routed top the SLVT share (10.0%), gaps and reservation pass, its cells (44,529) are over the ceiling of 32,000 and its IR share fails with the drop above
 - the top's size: about 2.8 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (the upper counter half, reached only after 65,536 reports); slice 23, 93 and 110 for the same reasons
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
-- `make signoff` has not yet run to its end: started on an empty build folder (`runs/clean_build.rst`), it rebuilt the slice (whose sign-off was run by hand beside the top's flow, as the target now does itself) and took the top to global route in 3 hours 20 minutes, and stopped at the top's detailed route when that was split in two stages; the top's detailed route is longer than a working session on this machine, so the target cannot end within one
-- the kit-update ECO and the hand-off views are not started
+- `make signoff` has not yet run to its end: started twice on an empty build folder (`runs/clean_build.rst`, `runs/clean_build_2.rst`), it rebuilt the slice and passed its sign-off, and took the top to global route (in 3 hours 8 minutes from the start in the second build); the top's detailed route is longer than a working session on these machines, so the target cannot end within one
+- the kit-update ECO is not started; the slice's final database holds one instance that the update bans (an SLVT AOI211x1), since the platform already bars cells of sub-x1 drive, and the top's was not counted (`runs/clean_build_2.rst`)
+- the top's hand-off views: their scripts ran only on a copy of the top's global-route database, which has no SPEF, so no view of the routed top has been written
 
 ## Building
 
