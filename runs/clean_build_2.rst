@@ -62,6 +62,10 @@ The first stage began at 09:10 with 14 threads.
      - 3,537
      - 61 (71 with 12 threads)
      - 27.9 GB
+   * - third and fourth
+     - 2,875 and 343
+     - 55 in all; the stage wrote ``8_detail_route_first.odb`` at 11:52
+     - 27.9 GB
 
 Both passes left exactly the counts of ``clean_build``, so the thread count did not change the route, and 14 threads took 15 to 17% less time than 12.
 The router writes its report after every pass but the first (``8_detail_route_first_drc.rpt-1.rpt`` after the second pass), and that report gives the places that ``clean_build`` could not read:
@@ -88,6 +92,10 @@ Our own count on the global-route database puts 42,939 cells in the strip, 54.2%
 So the detailed route's long passes come from the density of the strip, sized for 40% of the logic as synthesized (specification, section "Top"), which scan, the trees and repair took to 54%.
 A wider strip is the fix that this points to; it changes the die derived in the specification and was not tried in this build.
 
+The second stage (``DRT_STAGE=rest``) stopped two seconds into its first pass on that database with ``[ERROR DRT-1231] Pin u_lag_mask.gen_entry\[47\].entry\[2\]$_DFF_P_/SE does not have access point``, so ``make signoff`` ended there with an error.
+A second detailed route on a routed database of this top cannot begin as the stage is written: the router finds no access point for a pin that the first run's wires crowd.
+The split of the route in two stages (commit 77328f8) had been tried only on the flow's small example design; the stage must destroy the wires of the nets that the router names and start again, or the route must run in one piece.
+
 Hand-off views
 --------------
 
@@ -106,4 +114,4 @@ The top was not counted, and the kit update has not been started.
 Not done
 --------
 
-The top's detailed route had not ended when this record was written, so nothing of the routed top has been extracted, timed or signed off in this build, and the scan flush, flat timing and our own target checks of the final top were not run.
+The top's detailed route did not end, so nothing of the routed top has been extracted, timed or signed off in this build, and the scan flush, flat timing and our own target checks of the final top were not run.

@@ -53,7 +53,7 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or below):
-- the top's sign-off misses (`runs/top_signoff.rst`, `signoff/pending`): setup -27.7 ps at SS on 2 strip endpoints; hold -36.1 ps at FF on 326 endpoints into the slices, and slices 0, 1 and 3 up to +42.7 ps from the strip's mean clock in flat timing; 99,883 V6 spacing markers in the top grid's via stacks; 46 pins over the slew limit on the buffers of the fixed E-TAG outputs; static IR drop of 1.90% and 1.95% against 1.5%; and 3 routing violations (M3 spacing to VSS by the strip's west edge). Each has a fix in the flow, judged short of a sign-off run (`runs/top_rebuild.rst`): a cut pitch on the grid's via stacks, leaves beside the slice clock pins, the constant outputs' buffers at their pins, supply pins in pieces in the slice abstract (0.17% in an own analysis), larger repair margins and a balance of the routed clock ahead of repair. The rebuilt top has reached detailed routing (`runs/clean_build.rst`, commit 693558d): on a grid whose M2 to M7 stacks have two cuts a layer instead of seven (their M3 pads had crossed a fifth of the strip's M3 and M5 tracks, and the last violations of both earlier detailed routes were on M3; `runs/top_grid_stacks.rst`), its last global-route stage ends with no overflow, setup +11.2 ps at SS, hold +14.5 ps at FF, every slice within -12.6 to +7.5 ps of the strip's mean clock, and 47,001 cells. Its detailed route runs in two stages that each write a database, since it outlasts a working session on machines of this kind. Rebuilt again from an empty build folder (`runs/clean_build_2.rst`, commit aed7c39), the top repeated every figure up to global route, and the first stage with 14 threads left 27,839 and 3,537 violations after its first two passes, the counts of `runs/clean_build.rst`, in 49 and 61 minutes (59 and 71 with 12 threads). The router's report after the second pass puts 3,391 of the 3,537 in the strip, on M2 and M3 across its whole width, where the strip's cells fill 54.2% of its rows against 4.5% in the gaps: the strip, sized for 40% of the logic as synthesized, is too dense for a short route, and a wider strip is the next fix, not yet tried. The stage's third pass was running when these figures were written, and no routed database of the top has been read in either build. A timing ECO stage on the routed database (`flow/epm_top/eco.tcl`) stands between detailed route and the final stage, tried on the older routed top up to its detailed route only.
+- the top's sign-off misses (`runs/top_signoff.rst`, `signoff/pending`): setup -27.7 ps at SS on 2 strip endpoints; hold -36.1 ps at FF on 326 endpoints into the slices, and slices 0, 1 and 3 up to +42.7 ps from the strip's mean clock in flat timing; 99,883 V6 spacing markers in the top grid's via stacks; 46 pins over the slew limit on the buffers of the fixed E-TAG outputs; static IR drop of 1.90% and 1.95% against 1.5%; and 3 routing violations (M3 spacing to VSS by the strip's west edge). Each has a fix in the flow, judged short of a sign-off run (`runs/top_rebuild.rst`): a cut pitch on the grid's via stacks, leaves beside the slice clock pins, the constant outputs' buffers at their pins, supply pins in pieces in the slice abstract (0.17% in an own analysis), larger repair margins and a balance of the routed clock ahead of repair. The rebuilt top has reached detailed routing (`runs/clean_build.rst`, commit 693558d): on a grid whose M2 to M7 stacks have two cuts a layer instead of seven (their M3 pads had crossed a fifth of the strip's M3 and M5 tracks, and the last violations of both earlier detailed routes were on M3; `runs/top_grid_stacks.rst`), its last global-route stage ends with no overflow, setup +11.2 ps at SS, hold +14.5 ps at FF, every slice within -12.6 to +7.5 ps of the strip's mean clock, and 47,001 cells. Its detailed route runs in two stages that each write a database, since it outlasts a working session on machines of this kind. Rebuilt again from an empty build folder (`runs/clean_build_2.rst`, commit aed7c39), the top repeated every figure up to global route, and the first stage with 14 threads left 27,839 and 3,537 violations after its first two passes, the counts of `runs/clean_build.rst`, in 49 and 61 minutes (59 and 71 with 12 threads). The router's report after the second pass puts 3,391 of the 3,537 in the strip, on M2 and M3 across its whole width, where the strip's cells fill 54.2% of its rows against 4.5% in the gaps: the strip, sized for 40% of the logic as synthesized, is too dense for a short route, and a wider strip is the next fix, not yet tried. The first stage ended after four passes with 343 violations, and the second stage then stopped at once with DRT-1231 (a flop's scan-enable pin without access point on the routed database), so the split route does not yet work on the top and no routed database of the top has been read in either build. A timing ECO stage on the routed database (`flow/epm_top/eco.tcl`) stands between detailed route and the final stage, tried on the older routed top up to its detailed route only.
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the routed top the SLVT share (10.0%), gaps and reservation pass, its cells (44,529) are over the ceiling of 32,000 and its IR share fails with the drop above
 - the top's size: about 2.8 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (the upper counter half, reached only after 65,536 reports); slice 23, 93 and 110 for the same reasons
