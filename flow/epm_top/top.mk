@@ -105,9 +105,9 @@ $(TOP)/8_detail_route_first.odb: $(TOP)/8_detail_route_first.inputs
 	DRT_STAGE=first $(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route_first.log
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route_first.log | tail -3
 
-$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb flow/epm_top/detail_route.tcl
+$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb flow/epm_top/detail_route_rest.tcl flow/epm_top/drt_no_access.txt
 $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
-	DRT_STAGE=rest $(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route.log
+	$(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route_rest.tcl > $(TOP)/8_detail_route.log
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
 
 # timing ECO on the routed top; with nothing to repair the routed database passes through
