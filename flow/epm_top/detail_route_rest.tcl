@@ -37,14 +37,55 @@ close $f
 puts "nets whose wires were destroyed: $destroyed"
 
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The router's own schedule treats a database with wires as incremental: its first three passes
+# route only the nets without wires (ripup mode INCR), and each of them took as long here as a
+# whole first pass of the route (about 45 minutes with 14 threads, the 0th pass of this stage
+# before it was stopped), with one net to route. This stage therefore runs the schedule pass by
+# pass: one INCR pass with the router's parameters for its pass 0, then its passes 3 to 19, which
+# repair violations where they stand (ripup modes DRC, NEARDRC and ALL in small windows), until
+# none are left. Each row: window size in gcells, offset, maze iterations, DRC cost, marker cost,
+# fixed-shape cost, marker decay, ripup mode (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR), follow guides;
+# a shape cost of 8 and a marker cost of 32, as the router's defaults.
+set passes {
+  {7  0 3  8  0  8 0.95 3 1}
+  {7  0 8  8 32 16 0.95 0 0}
+  {7 -1 8  8 32 16 0.95 0 0}
+  {7 -2 8  8 32 16 0.95 0 0}
+  {7 -3 8  8 32 16 0.95 0 0}
+  {7 -4 8  8 32 16 0.95 0 0}
+  {7 -5 8  8 32 16 0.95 0 0}
+  {7 -6 8  8 32 16 0.95 0 0}
+  {7  0 8 16 32 24 0.95 0 0}
+  {7 -1 8 16 32 24 0.95 0 0}
+  {7 -2 8 16 32 24 0.95 0 0}
+  {7 -3 8 16 32 24 0.95 0 0}
+  {7 -4 8 16 32 24 0.95 0 0}
+  {7 -5 8 16 32 32 0.95 0 0}
+  {7 -6 8 16 32 32 0.95 0 0}
+  {7 -3 8  8 32 32 0.95 1 0}
+  {7  0 8 32 32 32 0.95 0 0}
+  {7 -1 8 32 32 32 0.95 0 0}
+}
 # The first full route of the top was down to 5 violations after 16 passes (about three hours)
-# and then stalled in three-minute stubborn passes, so the router stops after 20 passes and what
-# is left goes to sign-off's routing check and the pending list (run record "Top sign-off run").
+# and then stalled in three-minute stubborn passes, so the stage stops after these 18 passes and
+# what is left goes to sign-off's routing check and the pending list (run record "Top sign-off run").
 detailed_route -output_drc ${out}_drc.rpt \
   -drc_report_iter_step 1 \
   -output_maze ${out}_maze.log \
-  -droute_end_iter 20 \
+  -single_step_dr \
   -verbose 1
+set n 0
+foreach pass $passes {
+  drt::step_dr {*}$pass
+  incr n
+  set left [drt::detailed_route_num_drvs]
+  puts "stage pass $n ([lindex $pass 7] mode): $left violations"
+  if {$left == 0} {
+    break
+  }
+}
+drt::step_end
 check_antennas
 
 write_db $out.odb
