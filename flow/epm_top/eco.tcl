@@ -174,9 +174,8 @@ puts "eco: $new_cells new cells, $changed_cells resized or moved (flavour swaps 
 
 global_route -end_incremental -congestion_report_file ${stem}_congestion_repaired.rpt -verbose
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc ${stem}_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
+source flow/epm_top/drt_steps.tcl
+route_in_steps $stem
 check_antennas
 
 # The final stage extracts and times the result.

@@ -111,7 +111,7 @@ $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
 
 # timing ECO on the routed top; with nothing to repair the routed database passes through
-$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
 	$(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
