@@ -2,9 +2,9 @@
 # route), pass by pass. The router's own schedule treats such a database as incremental: its
 # first three passes route only the nets without wires (ripup mode INCR), and each took as long
 # on the top as a whole first pass of the route, about 45 minutes with 14 threads (run record
-# "Top route in two stages"). One INCR pass with the router's parameters for its pass 0 is run
+# "Top route in two stages", pass 0 of a run stopped after a tenth). One INCR pass with the router's parameters for its pass 0 is run
 # here, then its repair passes 3 to 19 until no violation is left: the schedule of the second
-# route stage (flow/epm_top/detail_route_rest.tcl), which holds its own copy of these rows.
+# route stage, which is this ECO on the first stage's database.
 # Each row: window size in gcells, offset, maze iterations, DRC cost, marker cost, fixed-shape
 # cost, marker decay, ripup mode (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR), follow guides; a shape cost
 # of 8 and a marker cost of 32, as the router's defaults.

@@ -17,6 +17,22 @@ if {[info exists ::env(ECO_OUT)]} {
 }
 set dir [file dirname $out]
 set stem [file rootname $out]
+# ECO_REROUTE names a file of pins (instance/pin, one a line, # starts a comment) whose nets lose
+# their wires and are routed again, and makes the stage route even with nothing to repair: the
+# second stage of the top's detailed route is this stage on the first stage's database, with the
+# pins that stopped the router there (flow/epm_top/drt_no_access.txt).
+set reroute_pins {}
+if {[info exists ::env(ECO_REROUTE)]} {
+  set channel [open $::env(ECO_REROUTE)]
+  foreach line [split [read $channel] "\n"] {
+    set pin [string trim [lindex [split $line "#"] 0]]
+    if {$pin ne ""} {
+      lappend reroute_pins $pin
+    }
+  }
+  close $channel
+}
+set force_route [info exists ::env(ECO_REROUTE)]
 
 # Sign-off reads hold inside a slice 4 to 6 ps worse in flat timing than alone, and global-route
 # estimates stand no nearer than that, so the ECO keeps 8 ps in hand for hold and 5 for setup.
@@ -60,7 +76,7 @@ report_corners
 
 set setup [expr {1e12 * [sta::worst_slack_scene SS max]}]
 set hold [expr {1e12 * [sta::worst_slack_scene FF min]}]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && !$force_route} {
   puts [format "eco: setup %+.1f ps and hold %+.1f ps inside their margins, nothing to repair" $setup $hold]
   file copy -force $in $out
   exit
@@ -91,7 +107,7 @@ if {$setup < $setup_margin} {
   set setup [expr {1e12 * [sta::worst_slack_scene SS max]}]
   set hold [expr {1e12 * [sta::worst_slack_scene FF min]}]
   puts [format "eco: after threshold swaps setup %+.1f ps, hold %+.1f ps" $setup $hold]
-  if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  if {$setup >= $setup_margin && $hold >= $hold_margin && !$force_route} {
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $cells_before $name] || [footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
@@ -160,6 +176,19 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
     dict set dirty $name 1
   }
+}
+foreach pin $reroute_pins {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO_REROUTE: no instance in $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO_REROUTE: no connected pin $pin"
+  }
+  dict set dirty [[$iterm getNet] getName] 1
+  puts "eco: [[$iterm getNet] getName] routed again, for $pin"
 }
 set rewired 0
 foreach name [dict keys $dirty] {

@@ -105,10 +105,14 @@ $(TOP)/8_detail_route_first.odb: $(TOP)/8_detail_route_first.inputs
 	DRT_STAGE=first $(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route.tcl > $(TOP)/8_detail_route_first.log
 	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route_first.log | tail -3
 
-$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb flow/epm_top/detail_route_rest.tcl flow/epm_top/drt_no_access.txt
+# The second stage is the timing ECO on the first stage's database: it repairs timing on the
+# extracted wires, routes the nets that the repair touched and the nets whose pins stopped the
+# router (drt_no_access.txt), and then repairs violations to the end (flow/epm_top/eco.tcl).
+$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/net_names.tcl flow/epm_top/drt_no_access.txt constraints/epm_top.sdc
 $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
-	$(TOP_ROUTE_OPENROAD) flow/epm_top/detail_route_rest.tcl > $(TOP)/8_detail_route.log
-	@grep -E 'violations|^Total wire length' $(TOP)/8_detail_route.log | tail -3
+	ECO_IN=$(TOP)/8_detail_route_first.odb ECO_OUT=$(TOP)/8_detail_route.odb ECO_REROUTE=flow/epm_top/drt_no_access.txt \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_detail_route.log
+	@grep -E '^(eco|route pass|(SS|FF) (max|min))' $(TOP)/8_detail_route.log
 
 # timing ECO on the routed top; with nothing to repair the routed database passes through
 $(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
