@@ -202,12 +202,9 @@ foreach name [dict keys $dirty] {
 puts "eco: $new_cells new cells, $changed_cells resized or moved (flavour swaps not counted), [dict size $dirty] nets to route again ($rewired had wires)"
 
 global_route -end_incremental -congestion_report_file ${stem}_congestion_repaired.rpt -verbose
-set_routing_layers -signal M2-M7 -clock M2-M7
-source flow/epm_top/drt_steps.tcl
-route_in_steps $stem
-check_antennas
-
-# The final stage extracts and times the result.
+# The detailed route runs in a session of its own (flow/epm_top/route_steps.tcl), from the
+# database written here: in this session, with the timer and the resizer loaded, the router's
+# passes took about 45% longer (its INCR pass 66 minutes against 45 alone).
 puts "eco: repaired"
 count_cells
-write_db $out
+write_db ${stem}_unrouted.odb

@@ -108,17 +108,29 @@ $(TOP)/8_detail_route_first.odb: $(TOP)/8_detail_route_first.inputs
 # The second stage is the timing ECO on the first stage's database: it repairs timing on the
 # extracted wires, routes the nets that the repair touched and the nets whose pins stopped the
 # router (drt_no_access.txt), and then repairs violations to the end (flow/epm_top/eco.tcl).
-$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/net_names.tcl flow/epm_top/drt_no_access.txt constraints/epm_top.sdc
+$(TOP)/8_detail_route.inputs: $(TOP)/8_detail_route_first.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl flow/epm_top/drt_no_access.txt constraints/epm_top.sdc
+# On the top each pass of a route on a database with wires takes 45 to 50 minutes with 14
+# threads, so in this build the stage runs only the INCR pass (row 0 of drt_steps.tcl), which
+# routes the repaired nets, and leaves the repair passes to a later stage.
 $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
+	rm -f $(TOP)/8_detail_route_unrouted.odb
 	ECO_IN=$(TOP)/8_detail_route_first.odb ECO_OUT=$(TOP)/8_detail_route.odb ECO_REROUTE=flow/epm_top/drt_no_access.txt \
-	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_detail_route.log
-	@grep -E '^(eco|route pass|(SS|FF) (max|min))' $(TOP)/8_detail_route.log
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_detail_route_eco.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_detail_route_eco.log
+	ROUTE_STEM=$(TOP)/8_detail_route ROUTE_FIRST=0 ROUTE_LAST=0 \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_detail_route.log
+	@grep -E '^route pass' $(TOP)/8_detail_route.log
 
 # timing ECO on the routed top; with nothing to repair the routed database passes through
-$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
+	rm -f $(TOP)/8_eco_unrouted.odb
 	$(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
+	if [ -f $(TOP)/8_eco_unrouted.odb ]; then \
+	  ROUTE_STEM=$(TOP)/8_eco ROUTE_FIRST=0 ROUTE_LAST=0 \
+	    $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_eco_route.log; \
+	fi
 
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
 $(TOP)/9_final.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
