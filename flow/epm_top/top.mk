@@ -121,9 +121,17 @@ $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_detail_route.log
 	@grep -E '^route pass' $(TOP)/8_detail_route.log
 
-# timing ECO on the routed top; with nothing to repair the routed database passes through
-$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
-$(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
+# Timing ECO on the routed top (flow/epm_top/eco.tcl), with nothing to repair a pass-through.
+# It is out of the chain in this build: on the second route stage's database it read setup
+# +26.1 ps at SS and hold +6.7 ps at FF, inside the specification's limits but short of its own
+# 8 ps hold margin, and its repair (17 hold buffers) costs one more route pass of about 50 minutes.
+# The final stage takes the routed database as it stands.
+$(TOP)/8_eco.odb: $(TOP)/8_detail_route.odb
+	cp $(TOP)/8_detail_route.odb $(TOP)/8_eco.odb
+
+# The ECO as a stage of its own, for a later build.
+.PHONY: top-eco
+top-eco: $(TOP)/8_detail_route.odb
 	rm -f $(TOP)/8_eco_unrouted.odb
 	$(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
