@@ -178,3 +178,12 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 3,537 after two passes, 3,391 of them in the strip
      - 1037.184 x 244.608 um, 47,001 cells at global route
+   * - ``top_route_stages``
+     - top
+     - GDS and a whole sign-off run; the route's second stage with its INCR pass only
+     - +26.1 (final stage)
+     - 0
+     - +6.0 (final stage); -27.7 in flat timing
+     - 0
+     - 999, 997 of them in the strip
+     - 1037.184 x 244.608 um, 47,187 cells

@@ -8,9 +8,9 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 ![routed slice](runs/slice_final.png)
 
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
-The routed top is `runs/top_final.png` (`runs/top_signoff.rst`): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
+The routed top is `runs/top_stages_final.png` (`runs/top_route_stages.rst`, the top rebuilt on the signed-off slice): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_final.png` is the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top's last whole `signoff run` (`runs/top_signoff.rst`, on the slice before that one) has the misses listed below; every open item stands in `signoff/pending` with its figure, and the top is being rebuilt on the signed-off slice with the fixes for them.
+**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice and taken to GDS with its route in two stages, had its last whole `signoff run` in `runs/top_route_stages.rst` (flow of commit 5629d22 on the design of commit aed7c39), with the misses listed below; every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -20,9 +20,9 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice: setup +11.0 ps at SS (sign-off); top: -27.7 ps at SS on 2 strip endpoints (sign-off and flat timing) | `slice_signoff_3`, d9a6e8f; `top_signoff`, f1d21fa |
-| hold, SS and FF | no negative slack | slice: +4.5 ps at FF in every mode (sign-off); top: -36.1 ps at FF on 326 endpoints into the slices (sign-off), -49.4 ps in flat timing | `slice_signoff_3`, d9a6e8f; `top_signoff`, f1d21fa |
-| clock offset per slice | within 30 ps of the strip's mean at SS and FF | flat timing: -17.4 to +32.1 ps at SS, -26.1 to +42.7 ps at FF; slices 0, 1 and 3 over | `top_signoff`, f1d21fa |
+| core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice: setup +11.0 ps at SS (sign-off); top: +26.1 ps at SS (sign-off), +11.0 ps in flat timing | `slice_signoff_3`, d9a6e8f; `top_route_stages`, 5629d22 |
+| hold, SS and FF | no negative slack | slice: +4.5 ps at FF in every mode (sign-off); top: +6.0 ps at FF in every mode (sign-off), -27.7 ps at FF in flat timing | `slice_signoff_3`, d9a6e8f; `top_route_stages`, 5629d22 |
+| clock offset per slice | within 30 ps of the strip's mean at SS and FF | flat timing: -59.1 to +26.4 ps at SS, -61.0 to +19.3 ps at FF; slices 4 to 7 over | `top_route_stages`, 5629d22 |
 | ingress latency | at most 8 cycles | 7 | bench `workload`, b3ba3c1 |
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
@@ -49,18 +49,21 @@ Closed:
 - the top from placement to GDS: detailed routing in 20 passes down to 3 violations, the final database with every supply pin connected, its GDS with the routed slice inside, and a whole sign-off run on it (`runs/top_signoff.rst`), in which lvs, clocks, sdc, exceptions, constrained, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners and the function groups pass
 - flat timing of the routed top with each slice copy's own netlist and parasitics at SS and FF (`make flat-timing`), its failing cases seen to fail (`make flat-timing-fails`), and the scan flush of the routed top (117 chains)
 - RTL freeze, at commit 3aa6744
+- the top rebuilt on the signed-off slice to GDS (`runs/top_route_stages.rst`): its route in two stages, the second being the timing ECO on the first stage's database (247 hold buffers and the net that had stopped the router routed again) and the router's INCR pass in a session of its own; in its whole sign-off run, slack passes in every mode and corner (setup +26.1 ps at SS, hold +6.0 ps at FF) and electrical passes, where `top_signoff` had missed both, and the scan flush of its final databases passes (117 chains)
+- the top's hand-off views from its final database (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or below):
-- the top's sign-off misses (`runs/top_signoff.rst`, `signoff/pending`): setup -27.7 ps at SS on 2 strip endpoints; hold -36.1 ps at FF on 326 endpoints into the slices, and slices 0, 1 and 3 up to +42.7 ps from the strip's mean clock in flat timing; 99,883 V6 spacing markers in the top grid's via stacks; 46 pins over the slew limit on the buffers of the fixed E-TAG outputs; static IR drop of 1.90% and 1.95% against 1.5%; and 3 routing violations (M3 spacing to VSS by the strip's west edge). Each has a fix in the flow, judged short of a sign-off run (`runs/top_rebuild.rst`): a cut pitch on the grid's via stacks, leaves beside the slice clock pins, the constant outputs' buffers at their pins, supply pins in pieces in the slice abstract (0.17% in an own analysis), larger repair margins and a balance of the routed clock ahead of repair. The rebuilt top has reached detailed routing (`runs/clean_build.rst`, commit 693558d): on a grid whose M2 to M7 stacks have two cuts a layer instead of seven (their M3 pads had crossed a fifth of the strip's M3 and M5 tracks, and the last violations of both earlier detailed routes were on M3; `runs/top_grid_stacks.rst`), its last global-route stage ends with no overflow, setup +11.2 ps at SS, hold +14.5 ps at FF, every slice within -12.6 to +7.5 ps of the strip's mean clock, and 47,001 cells. Its detailed route runs in two stages that each write a database, since it outlasts a working session on machines of this kind. Rebuilt again from an empty build folder (`runs/clean_build_2.rst`, commit aed7c39), the top repeated every figure up to global route, and the first stage with 14 threads left 27,839 and 3,537 violations after its first two passes, the counts of `runs/clean_build.rst`, in 49 and 61 minutes (59 and 71 with 12 threads). The router's report after the second pass puts 3,391 of the 3,537 in the strip, on M2 and M3 across its whole width, where the strip's cells fill 54.2% of its rows against 4.5% in the gaps: the strip, sized for 40% of the logic as synthesized, is too dense for a short route, and a wider strip is the next fix, not yet tried. The first stage ended after four passes with 343 violations, and the second stage then stopped at once with DRT-1231 (a flop's scan-enable pin without access point on the routed database), so the split route does not yet work on the top and no routed database of the top has been read in either build. A timing ECO stage on the routed database (`flow/epm_top/eco.tcl`) stands between detailed route and the final stage, tried on the older routed top up to its detailed route only.
+- the top's sign-off misses (`runs/top_route_stages.rst`, `signoff/pending`): 999 routing violations, 997 of them in the strip, left by a second route stage that ran only the router's INCR pass (each pass on this top takes 45 to 50 minutes), and from them 29 shorts in LVS; the run's ir, routing and drc groups are in `runs/top_route_stages.rst` as far as they reported. The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized: a wider strip, which changes the die derived in the specification, is the fix that the density points to, and the second stage's repair passes are the step before it. The split route needed a fix first: on the first stage's database the router stopped with DRT-1231 on a scan-enable pin until that net's wires were destroyed and routed again, and on a database with wires each of the router's three INCR passes took a whole pass's time, so the stage now runs the schedule pass by pass.
+- flat timing of the rebuilt top (`make flat-timing`, `runs/top_route_stages.rst`): slices 4 to 7 take their clock 57 to 61 ps before the strip's registers at SS and FF, over the 30 ps budget, and hold at FF reads -27.7 ps (TNS -6,260 ps) where sign-off, which times the slices by their models, reads +6.0 ps; at global route, on the flow's wire estimates, the same tree was within -12.6 to +7.5 ps, so the tree needs a balance on the extracted wires of the routed top, not yet written
+- the timing ECO after the route is out of the chain in this build (`make top-eco`): it read hold +6.7 ps at FF against its own 8 ps margin, and its 17 hold buffers would cost another 50-minute route pass
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the routed top the SLVT share (10.0%), gaps and reservation pass, its cells (44,529) are over the ceiling of 32,000 and its IR share fails with the drop above
 - the top's size: about 2.8 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (the upper counter half, reached only after 65,536 reports); slice 23, 93 and 110 for the same reasons
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
-- `make signoff` has not yet run to its end: started twice on an empty build folder (`runs/clean_build.rst`, `runs/clean_build_2.rst`), it rebuilt the slice and passed its sign-off, and took the top to global route (in 3 hours 8 minutes from the start in the second build); the top's detailed route is longer than a working session on these machines, so the target cannot end within one
+- `make signoff` has not yet run to its end in one session: started twice on an empty build folder (`runs/clean_build.rst`, `runs/clean_build_2.rst`), it rebuilt the slice and passed its sign-off and took the top to global route in about 3 hours; the top's first route stage then took 2 hours 48 minutes, and its second stage, the final stage and the top's sign-off were run from that build folder in a later session (`runs/top_route_stages.rst`)
 - the kit-update ECO is not started; the slice's final database holds one instance that the update bans (an SLVT AOI211x1), since the platform already bars cells of sub-x1 drive, and the top's was not counted (`runs/clean_build_2.rst`)
-- the top's hand-off views: their scripts ran only on a copy of the top's global-route database, which has no SPEF, so no view of the routed top has been written
 
 ## Building
 
@@ -81,7 +84,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each (`build/epm_top/8_detail_route_first.odb`, three passes, then `8_detail_route.odb`), since on a slow machine it outlasts a working session; `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), in this build its INCR pass only, since each pass on the top takes 45 to 50 minutes. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands. The timing ECO after the route is out of the chain in this build and runs as `make top-eco`.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
