@@ -138,3 +138,8 @@ Sign-off
      - 29 shorts, from the route's remaining violations in the strip (VDD and VSS to signal nets, signal nets to the LAG masks' gated clocks)
    * - power (ir), routing, drc and the rest
      - had not reported at 20:30, 91 minutes into the run, when this record was first written; the drc group had run 520 windows by 20:11
+
+Own target checks
+-----------------
+
+``make -k targets`` on the final databases, run while the sign-off run went on: slice utilization, SLVT share (slice 8.8%, 2,608 of 29,760 cells; top 9.1%, 4,308 of 47,273), M6 reservation and gaps pass; the top's 47,273 placed cells are over the ceiling of 32,000 (2.95 times the estimate of 16,000); the IR share failed, since the top's sign-off report did not yet exist.
