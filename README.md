@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_stages_final.png` (`runs/top_route_stages.rst`, the top rebuilt on the signed-off slice): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_final.png` is the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice and taken to GDS with its route in two stages, had its last whole `signoff run` in `runs/top_route_stages.rst` (flow of commit 5629d22 on the design of commit aed7c39), with the misses listed below; every open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice and taken to GDS with its route in two stages, is in a whole `signoff run` (`runs/top_route_stages.rst`, flow of commit 5629d22 on the design of commit aed7c39) whose groups had all reported but power, routing and drc when this was written, with the misses listed below; the last whole run that ended is that of the earlier top (`runs/top_signoff.rst`). Every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
