@@ -136,8 +136,12 @@ Sign-off
      - every item passes; the group fails only on its pending row, now removed: the constant outputs' buffers at their pins mended the 46 slew misses of ``top_signoff``
    * - lvs
      - 29 shorts, from the route's remaining violations in the strip (VDD and VSS to signal nets, signal nets to the LAG masks' gated clocks)
-   * - power (ir), routing, drc and the rest
-     - had not reported at 20:30, 91 minutes into the run, when this record was first written; the drc group had run 520 windows by 20:11
+   * - power, exceptions, clocks, constrained, sdc
+     - pass (power after 135 minutes, the others after 162)
+   * - ir
+     - every item passes: static drop 0.62% on VDD and 0.64% on VSS against 1.5% (1.90% and 1.95% in ``top_signoff``), with the slice abstract's supply straps in pieces; the group fails only on its pending row, now removed
+   * - routing, drc, levels, goals, record
+     - had not reported at 22:05, 186 minutes into the run, when this record was last written; the drc group had run 520 windows by 20:11
 
 Own target checks
 -----------------
