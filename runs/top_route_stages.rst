@@ -140,8 +140,19 @@ Sign-off
      - pass (power after 135 minutes, the others after 162)
    * - ir
      - every item passes: static drop 0.62% on VDD and 0.64% on VSS against 1.5% (1.90% and 1.95% in ``top_signoff``), with the slice abstract's supply straps in pieces; the group fails only on its pending row, now removed
-   * - routing, drc, levels, goals, record
-     - had not reported at 22:05, 186 minutes into the run, when this record was last written; the drc group had run 520 windows by 20:11
+   * - levels
+     - every item passes; the group fails only on its pending row, now removed
+   * - goals
+     - pass
+   * - drc (open)
+     - 18 markers in 5 rules in the 520 of 2,600 windows that the deck ran: M4.S.2 10, M3.W.1 2, M5.S.2 2, M6.S.1 2, V4.S.1-2-3 2, all in the strip between x = 7 and 25 um; none of the 99,883 V6.S.1-2-3 markers of ``top_signoff``
+   * - routing (open)
+     - 4 of 23 items pass; the others are the router's violation rules (end-of-line keep-out on M2 to M5, cut spacing on V3 and V4, cut shorts on V2, M2 spacing and more), from the 999 left in the strip
+   * - record (open)
+     - no ``runs/signoff.csv`` row for the top, since no run of the top has passed
+
+The run took 3 hours 20 minutes and ended ``SIGNOFF FAIL epm_top (not signed off): 22 passed; failed: ir, lvs, slack, electrical, levels; open: routing, drc, record``.
+Of the failed groups, ir, slack, electrical and levels fail only on pending rows that nothing fails under any more, and those rows are removed; lvs (29 shorts) and the open routing and drc groups come from the route's remaining violations in the strip.
 
 Own target checks
 -----------------

@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_stages_final.png` (`runs/top_route_stages.rst`, the top rebuilt on the signed-off slice): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_final.png` is the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice and taken to GDS with its route in two stages, is in a whole `signoff run` (`runs/top_route_stages.rst`, flow of commit 5629d22 on the design of commit aed7c39) whose groups had all reported but routing and drc when this was written, with the misses listed below; the last whole run that ended is that of the earlier top (`runs/top_signoff.rst`). Every open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The slice is: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice and taken to GDS with its route in two stages, had a whole `signoff run` (`runs/top_route_stages.rst`, flow of commit 5629d22 on the design of commit aed7c39) that ended `SIGNOFF FAIL epm_top`: slack, electrical, ir and levels now pass but for pending rows that are removed, and its misses, listed below, all come from the route's remaining violations in the strip. Every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -33,7 +33,7 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96; the flush of the routed top passes all 117 chains, the slices' included | `slice_pending_depth`; `top_route_trial`; `top_signoff`, f1d21fa |
 | coverage | 90% lines and branches | top 97.5% and 96.5%; slice 98.4% and 97.0% | sign-off function runs, f27ce08 |
 | mutants | 26 of 30, 14 of 20 | top 27 and 17; slice 29 and 18 | sign-off function runs, f27ce08 |
-| DRC, LVS | the kit's decks | slice passes both (sign-off); top: LVS passes, DRC misses V6 spacing 99,883 times in the grid's via stacks | `slice_signoff_3`, d9a6e8f; `top_signoff`, f1d21fa |
+| DRC, LVS | the kit's decks | slice passes both (sign-off); top: LVS finds 29 shorts and DRC 18 markers in 520 sampled windows, all in the strip, from the route's remaining violations | `slice_signoff_3`, d9a6e8f; `top_route_stages`, 5629d22 |
 
 ## Status
 
@@ -55,7 +55,7 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or below):
-- the top's sign-off misses (`runs/top_route_stages.rst`, `signoff/pending`): 999 routing violations, 997 of them in the strip, left by a second route stage that ran only the router's INCR pass (each pass on this top takes 45 to 50 minutes), and from them 29 shorts in LVS; the run's routing and drc groups had not reported when this was written. Its ir group passes: 0.62% on VDD and 0.64% on VSS against 1.5% (1.90% and 1.95% on the earlier top), with the slice abstract's supply pins in pieces. The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized: a wider strip, which changes the die derived in the specification, is the fix that the density points to, and the second stage's repair passes are the step before it. The split route needed a fix first: on the first stage's database the router stopped with DRT-1231 on a scan-enable pin until that net's wires were destroyed and routed again, and on a database with wires each of the router's three INCR passes took a whole pass's time, so the stage now runs the schedule pass by pass.
+- the top's sign-off misses (`runs/top_route_stages.rst`, `signoff/pending`): 999 routing violations, 997 of them in the strip, left by a second route stage that ran only the router's INCR pass (each pass on this top takes 45 to 50 minutes), and from them 29 shorts in LVS; sign-off's drc found 18 markers in 5 rules in its 520 sampled windows, all in the strip (none of the earlier top's 99,883 V6 markers in the grid's stacks), and its routing group fails 19 of 23 rule items. Its ir group passes: 0.62% on VDD and 0.64% on VSS against 1.5% (1.90% and 1.95% on the earlier top), with the slice abstract's supply pins in pieces. The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized: a wider strip, which changes the die derived in the specification, is the fix that the density points to, and the second stage's repair passes are the step before it. The split route needed a fix first: on the first stage's database the router stopped with DRT-1231 on a scan-enable pin until that net's wires were destroyed and routed again, and on a database with wires each of the router's three INCR passes took a whole pass's time, so the stage now runs the schedule pass by pass.
 - flat timing of the rebuilt top (`make flat-timing`, `runs/top_route_stages.rst`): slices 4 to 7 take their clock 57 to 61 ps before the strip's registers at SS and FF, over the 30 ps budget, and hold at FF reads -27.7 ps (TNS -6,260 ps) where sign-off, which times the slices by their models, reads +6.0 ps; at global route, on the flow's wire estimates, the same tree was within -12.6 to +7.5 ps, so the tree needs a balance on the extracted wires of the routed top, not yet written
 - the timing ECO after the route is out of the chain in this build (`make top-eco`): it read hold +6.7 ps at FF against its own 8 ps margin, and its 17 hold buffers would cost another 50-minute route pass
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the rebuilt routed top (`runs/top_route_stages.rst`) the SLVT share (9.1%), gaps and reservation pass, its cells (47,273) are over the ceiling of 32,000, and its IR share could not be judged, since the top's sign-off run had not written its report when the check ran (sign-off's own ir group passes)
