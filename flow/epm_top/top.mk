@@ -121,24 +121,35 @@ $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_detail_route.log
 	@grep -E '^route pass' $(TOP)/8_detail_route.log
 
-# Timing ECO on the routed top (flow/epm_top/eco.tcl), with nothing to repair a pass-through.
-# It is out of the chain in this build: on the second route stage's database it read setup
-# +26.1 ps at SS and hold +6.7 ps at FF, inside the specification's limits but short of its own
-# 8 ps hold margin, and its repair (17 hold buffers) costs one more route pass of about 50 minutes.
-# The final stage takes the routed database as it stands.
-$(TOP)/8_eco.odb: $(TOP)/8_detail_route.odb
-	cp $(TOP)/8_detail_route.odb $(TOP)/8_eco.odb
+# Clock balance and timing ECO on the routed top, then its route. The balance
+# (flow/epm_top/eco_balance.tcl) measures each slice's registers against the strip's on the
+# second stage's extracted wires, with the slice's mean insertion (flow/epm_top/slice_insertion.tcl),
+# and adds delay buffers; the ECO (flow/epm_top/eco.tcl) repairs timing on the balanced database,
+# an empty list in ECO_REROUTE making it route the balance's nets even with nothing to repair.
+# The route runs in a session of its own: a router that starts on a database with wires knows no
+# violation until a pass that visits the whole die has run (its repair passes skip every window
+# without one, and a first trial of repair passes alone ended at once with none counted), so
+# the INCR pass that routes the new nets comes first, then repair passes 3 to 6 of the router's
+# schedule (rows 1 to 4 of flow/epm_top/drt_steps.tcl), about as many as one working session holds.
+$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(SLICE)/9_final.v $(SLICE)/9_final.spef $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/clock_balance.tcl flow/epm_top/eco_balance.tcl flow/epm_top/slice_insertion.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
+	BALANCE_IN=$(TOP)/8_detail_route.odb BALANCE_OUT=$(TOP)/8_eco_balanced.odb \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco_balance.tcl > $(TOP)/8_eco_balance.log
+	@grep -E '^(balance|clock (SS|FF))' $(TOP)/8_eco_balance.log | tail -20
+	rm -f $(TOP)/8_eco_unrouted.odb
+	ECO_IN=$(TOP)/8_eco_balanced.odb ECO_OUT=$(TOP)/8_eco.odb ECO_REROUTE=/dev/null \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
+	ROUTE_STEM=$(TOP)/8_eco ROUTE_FIRST=0 ROUTE_LAST=4 \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_eco_route.log
+	@grep -E '^route pass' $(TOP)/8_eco_route.log
 
-# The ECO as a stage of its own, for a later build.
+# The timing ECO alone on the second stage's database, for trials.
 .PHONY: top-eco
 top-eco: $(TOP)/8_detail_route.odb
-	rm -f $(TOP)/8_eco_unrouted.odb
-	$(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
-	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
-	if [ -f $(TOP)/8_eco_unrouted.odb ]; then \
-	  ROUTE_STEM=$(TOP)/8_eco ROUTE_FIRST=0 ROUTE_LAST=0 \
-	    $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_eco_route.log; \
-	fi
+	rm -f $(TOP)/8_eco_trial_unrouted.odb
+	ECO_OUT=$(TOP)/8_eco_trial.odb $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco_trial.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco_trial.log
 
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
 $(TOP)/9_final.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
