@@ -56,7 +56,7 @@ Closed:
 
 Open (each in `signoff/pending` or below):
 - the top's sign-off misses (`runs/top_route_stages.rst`, `signoff/pending`): 999 routing violations, 997 of them in the strip, left by a second route stage that ran only the router's INCR pass (each pass on this top takes 45 to 50 minutes), and from them 29 shorts in LVS; sign-off's drc found 18 markers in 5 rules in its 520 sampled windows, all in the strip (none of the earlier top's 99,883 V6 markers in the grid's stacks), and its routing group fails 19 of 23 rule items. Its ir group passes: 0.62% on VDD and 0.64% on VSS against 1.5% (1.90% and 1.95% on the earlier top), with the slice abstract's supply pins in pieces. The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized: a wider strip, which changes the die derived in the specification, is the fix that the density points to, and the second stage's repair passes are the step before it. The split route needed a fix first: on the first stage's database the router stopped with DRT-1231 on a scan-enable pin until that net's wires were destroyed and routed again, and on a database with wires each of the router's three INCR passes took a whole pass's time, so the stage now runs the schedule pass by pass.
-- flat timing of the rebuilt top (`make flat-timing`, `runs/top_route_stages.rst`): slices 4 to 7 take their clock 57 to 61 ps before the strip's registers at SS and FF, over the 30 ps budget, and hold at FF reads -27.7 ps (TNS -6,260 ps) where sign-off, which times the slices by their models, reads +6.0 ps; at global route, on the flow's wire estimates, the same tree was within -12.6 to +7.5 ps, so the tree needs a balance on the extracted wires of the routed top, not yet written
+- flat timing of the rebuilt top (`make flat-timing`, `runs/top_route_stages.rst`): slices 4 to 7 take their clock 57 to 61 ps before the strip's registers at SS and FF, over the 30 ps budget, and hold at FF reads -27.7 ps (TNS -6,260 ps) where sign-off, which times the slices by their models, reads +6.0 ps. The cause is in `runs/top_clock_eco.rst`: the balances of the clock-tree and global-route stages take each slice's insertion from its timing view, which gives the latest register (about 47 ps at SS and 32 at FF after the registers' mean that the flat check judges). The new ECO stage balances on the extracted wires with the mean insertion: 27 delay buffers brought the offsets, as the balance measures them, from -57.2 to +30.5 ps to -14.4 to +25.1 ps at both corners; its route and the flat timing of its final database had not ended when this was written, and the earlier balances still take the view's figure, so a rebuild leans on the ECO stage's balance
 - the timing ECO after the route is out of the chain in this build (`make top-eco`): it read hold +6.7 ps at FF against its own 8 ps margin, and its 17 hold buffers would cost another 50-minute route pass
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the rebuilt routed top (`runs/top_route_stages.rst`) the SLVT share (9.1%), gaps and reservation pass, its cells (47,273) are over the ceiling of 32,000, and its IR share could not be judged, since the top's sign-off run had not written its report when the check ran (sign-off's own ir group passes)
 - the top's size: about 2.8 times its planned 16,000 cells after routing, mostly storage in flip-flops
@@ -84,7 +84,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), in this build its INCR pass only, since each pass on the top takes 45 to 50 minutes. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands. The timing ECO after the route is out of the chain in this build and runs as `make top-eco`.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and four repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
