@@ -187,3 +187,12 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 999, 997 of them in the strip
      - 1037.184 x 244.608 um, 47,187 cells
+   * - ``top_clock_eco``
+     - top
+     - clock balance on extracted wires, route ECO, GDS; sign-off's slack, electrical and lvs groups
+     - +26.6 (sign-off)
+     - 0
+     - +8.8 (sign-off); -10.1 in flat timing
+     - 0
+     - 2, both in the strip
+     - 1037.184 x 244.608 um, 47,214 cells

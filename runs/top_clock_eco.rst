@@ -97,3 +97,103 @@ It took eight rounds and 27 delay buffers: six BUFx2 ahead of each of slices 4 t
 Slices 4 to 7 lie 38 ps apart between the corners after it, since a chain of buffers is about 1.8 times slower at SS than at FF while the gap that it closes, in the wires of the east half's branches, is the same at both corners.
 
 The timing ECO on the balanced database read setup +26.1 ps at SS and hold +10.9 ps at FF, both inside its margins, so it repaired nothing and passed the balance's nets to the route.
+
+Route of the ECO stage
+----------------------
+
+One session (``flow/epm_top/route_steps.tcl``, rows 0 to 4), 14 threads, peak 29.6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Mode
+     - Minutes
+     - Violations after it
+   * - INCR (router's pass 0 parameters)
+     - routes the balance's 34 nets
+     - 51.5
+     - 980
+   * - repair, router's pass 3
+     - violations only
+     - 59.4
+     - 345
+   * - repair, pass 4
+     - violations only
+     - 15.0
+     - 92
+   * - repair, pass 5
+     - violations only
+     - 16.9
+     - 3
+   * - repair, pass 6
+     - violations only
+     - 3.9
+     - 2
+
+The two left: a short on M2 between ``_05277_`` and the event queue's gated clock ``clknet_0_u_event_queue.gen_word[11].gated_clk`` at (19.44, 228.87) um, and an M3 spacing between VSS and ``clknet_leaf_1_clock_strip_leaf`` at (5.35, 83.14) um, both in the strip.
+
+Final database of the ECO stage
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, SS, extracted
+     - +26.6 ps
+   * - hold, FF, extracted
+     - +8.8 ps
+   * - cells without taps and fill
+     - 47,214 (own check: 47,300 placed, over the ceiling of 32,000)
+   * - SLVT share (own check)
+     - 9.1%
+   * - M6 reservation, gaps (own checks)
+     - pass: 1,170 of 1,170 reserved tracks open, every gap 9.984 um
+   * - router's violations
+     - 2
+
+The own IR split check passed again, but on the figures of the ``top_route_stages`` sign-off run, whose report it reads: no ir run was made on this database, whose grid is unchanged.
+``make scan-flush-top`` on the final databases passed: 117 chains, 433 shifts.
+
+Flat timing (``make flat-timing``) on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Slice clock offsets from the strip's mean (ps)
+   * - SS
+     - +11.0
+     - -1.5 (TNS -2.4)
+     - -4.0, -4.6, +1.2, +0.6, +24.5, +25.2, +24.0, +23.3
+   * - FF
+     - +291.3
+     - -10.1 (TNS -303.1)
+     - -5.1, -5.6, +4.4, +3.9, -14.8, -14.7, -15.6, -16.1
+
+Every slice now lies within the 30 ps budget at both corners (slices 4 to 7 were 57 to 61 ps early), and the flat hold miss fell from -27.7 ps (TNS -6,259.7) to -10.1 ps (TNS -303.1).
+The misses left are all paths from input ports into slice inputs: ``eg_pcp[2]`` into slice 0 (-10.1 ps at FF) and ``scan_in[88]`` and ``scan_in[76]`` into the scan inputs of slices 5 and 4 (-9.7 and -9.6 ps at FF, -1.5 and -0.7 ps at SS).
+A port's budget counts from the register nearest the mean clock arrival: in flat timing every slice register counts in that mean, while the timer that reads the slices' views, as the flow's ECO and sign-off do, counts the strip's registers alone, so the two place the ports' launch apart, and the ECO, reading +9.4 ps at FF against its 8 ps margin, saw nothing to repair. A margin on the port-to-slice paths that covers the difference is the fix that this points to; it is not in this build.
+
+Sign-off groups on the final database
+-------------------------------------
+
+``signoff run signoff/epm_top.toml --only slack,electrical,lvs -j 8`` (SIGNOFF PARTIAL, about 45 minutes beside the last route ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - slack
+     - pass, 57 of 57 items: setup +26.6 ps, hold +8.8 ps
+   * - electrical
+     - pass, 19 of 19 items
+   * - lvs
+     - open, 6 of 7 items: 1 short, ``_05277_`` to ``clknet_0_u_event_queue.gen_word[11].gated_clk``, the router's remaining M2 short
+
+The other groups were not run on this database; routing, drc and ir stand at their ``top_route_stages`` figures.

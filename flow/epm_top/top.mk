@@ -144,6 +144,19 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_eco_route.log
 	@grep -E '^route pass' $(TOP)/8_eco_route.log
 
+# The last route ECO, on the ECO stage's routed database: the timing ECO again, with the nets of
+# the pins in flow/epm_top/eco_fix_pins.txt (the violations that the ECO stage's route left)
+# losing their wires, then one session of the INCR pass and up to three repair passes.
+$(TOP)/8_fix.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl flow/epm_top/eco_fix_pins.txt constraints/epm_top.sdc
+$(TOP)/8_fix.odb: $(TOP)/8_fix.inputs
+	rm -f $(TOP)/8_fix_unrouted.odb
+	ECO_IN=$(TOP)/8_eco.odb ECO_OUT=$(TOP)/8_fix.odb ECO_REROUTE=flow/epm_top/eco_fix_pins.txt \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_fix_eco.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_fix_eco.log
+	ROUTE_STEM=$(TOP)/8_fix ROUTE_FIRST=0 ROUTE_LAST=3 \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_fix_route.log
+	@grep -E '^route pass' $(TOP)/8_fix_route.log
+
 # The timing ECO alone on the second stage's database, for trials.
 .PHONY: top-eco
 top-eco: $(TOP)/8_detail_route.odb
