@@ -197,3 +197,28 @@ Sign-off groups on the final database
      - open, 6 of 7 items: 1 short, ``_05277_`` to ``clknet_0_u_event_queue.gen_word[11].gated_clk``, the router's remaining M2 short
 
 The other groups were not run on this database; routing, drc and ir stand at their ``top_route_stages`` figures.
+
+Last route ECO
+--------------
+
+The stage ``8_fix.odb`` (``flow/epm_top/top.mk``) runs the timing ECO again on the ECO stage's routed database, with the nets of the pins in ``flow/epm_top/eco_fix_pins.txt`` losing their wires: ``_05277_`` and ``clknet_leaf_1_clock_strip_leaf``, the nets of the two violations left.
+The ECO read setup +26.6 ps at SS and hold +9.4 ps at FF on the extracted wires, inside its margins, and repaired nothing; then one route session, 14 threads, peak 29.6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Minutes
+     - Violations after it
+   * - INCR (router's pass 0 parameters)
+     - 49.3
+     - 431
+   * - repair, router's pass 3
+     - 57.8
+     - 53
+   * - repair, pass 4
+     - 7.9
+     - 0
+
+The whole-die pass counted 431 violations on a database whose last route session had closed at 2, with only those two nets routed again in it; those left after its first repair pass were mostly metal spacings between the strip's gated clocks, which carry the tree's double-spacing rule, and the supply rails.
+The route ended with no violation, and the final stage now takes this database.

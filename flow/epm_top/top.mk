@@ -146,7 +146,9 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
 
 # The last route ECO, on the ECO stage's routed database: the timing ECO again, with the nets of
 # the pins in flow/epm_top/eco_fix_pins.txt (the violations that the ECO stage's route left)
-# losing their wires, then one session of the INCR pass and up to three repair passes.
+# losing their wires, then one session of the INCR pass and up to three repair passes. The pins
+# are named as this flow's build names them (run record "Clock balance on the routed top"); a
+# build whose route leaves other violations stops here on a pin that it does not hold.
 $(TOP)/8_fix.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl flow/epm_top/eco_fix_pins.txt constraints/epm_top.sdc
 $(TOP)/8_fix.odb: $(TOP)/8_fix.inputs
 	rm -f $(TOP)/8_fix_unrouted.odb
@@ -165,7 +167,7 @@ top-eco: $(TOP)/8_detail_route.odb
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco_trial.log
 
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
-$(TOP)/9_final.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/9_final.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
 	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log
