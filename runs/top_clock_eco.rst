@@ -222,3 +222,46 @@ The ECO read setup +26.6 ps at SS and hold +9.4 ps at FF on the extracted wires,
 
 The whole-die pass counted 431 violations on a database whose last route session had closed at 2, with only those two nets routed again in it; those left after its first repair pass were mostly metal spacings between the strip's gated clocks, which carry the tree's double-spacing rule, and the supply rails.
 The route ended with no violation, and the final stage now takes this database.
+
+Final database after the last route ECO
+---------------------------------------
+
+Flow of commit 0689c97; the picture is ``top_eco_final.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, SS, extracted (final stage)
+     - +26.3 ps
+   * - hold, FF, extracted (final stage)
+     - +8.4 ps
+   * - cells without taps and fill
+     - 47,214 (own check: 47,300, over the ceiling of 32,000; SLVT 9.1%, reservation and gaps pass)
+   * - router's violations
+     - 0
+   * - sign-off's lvs group alone
+     - 7 of 8 items pass; the eighth fails only because the pending row for lvs had nothing left to cover, and the row is removed
+   * - scan flush (``make scan-flush-top``)
+     - pass, 117 chains, 433 shifts
+
+Flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Slice clock offsets from the strip's mean (ps)
+   * - SS
+     - +11.0
+     - -3.2 (TNS -8.5)
+     - -3.5, -4.2, +1.6, +1.1, +24.9, +25.6, +24.4, +23.7
+   * - FF
+     - +291.7
+     - -9.6 (TNS -249.5)
+     - -4.7, -5.1, +4.8, +4.3, -14.3, -14.3, -15.2, -15.7
+
+The hold misses are the same input-port paths into slices as on the ECO stage's database (``eg_pcp[2]`` into slice 0, ``scan_in[88]`` and ``scan_in[76]`` into slices 5 and 4).
