@@ -51,12 +51,12 @@ Closed:
 - RTL freeze, at commit 3aa6744
 - the top rebuilt on the signed-off slice to GDS (`runs/top_route_stages.rst`): its route in two stages, the second being the timing ECO on the first stage's database (247 hold buffers and the net that had stopped the router routed again) and the router's INCR pass in a session of its own; in its whole sign-off run, slack passes in every mode and corner (setup +26.1 ps at SS, hold +6.0 ps at FF) and electrical passes, where `top_signoff` had missed both, and the scan flush of its final databases passes (117 chains)
 - the clock balance of the routed top on its extracted wires (`runs/top_clock_eco.rst`): the slices' insertion taken as their registers' mean, 27 delay buffers, and flat timing with every slice within the 30 ps budget at SS and FF (-16.1 to +25.2 ps), where slices 4 to 7 had been 57 to 61 ps early; the ECO stage's route took the router from 980 violations to 2 in one session, and the scan flush of its final databases passes (117 chains)
-- the top's hand-off views from its final database (that of `runs/top_clock_eco.rst`) (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
+- the top's hand-off views from the ECO stage's final database (`runs/top_clock_eco.rst`, before the last route ECO; not yet written again from the final database after it) (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (each in `signoff/pending` or below):
-- the top's sign-off misses (`signoff/pending`): on the ECO stage's final database (`runs/top_clock_eco.rst`) the router counted 2 violations in the strip, an M2 short and an M3 spacing to VSS, and sign-off's lvs group found that short; the last route ECO (`8_fix.odb`) routed those two nets again, counted 431 violations in its first, whole-die pass (a new route session on this top does not read the count with which the last one closed) and ended with none, and sign-off's lvs group passes on the final database built from it. Sign-off's routing and drc groups were not run on that database: on the top before the ECO (`runs/top_route_stages.rst`) routing failed 19 of 23 rule items on 999 violations and drc found 18 markers in 5 rules in its 520 sampled windows, all in the strip, and ir passed (0.62% on VDD and 0.64% on VSS against 1.5%). The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized: a wider strip, which changes the die derived in the specification, is the fix that the density points to. Each pass of the router on this top takes 4 to 60 minutes, and a session that starts on a database with wires pays one whole-die pass (about 50 minutes) before it can repair.
+- the top's sign-off (`signoff/pending`, `runs/top_clock_eco.rst`): no whole sign-off run was made on the final database after the clock balance and the last route ECO. On it the router counts no violation, and sign-off's slack, electrical, parasitics and corners groups pass, lvs passes (its pending row removed), and its routing group had not ended when this was written: its check of the strip's tile listed 45 markers at first, 11 at its second try and none at its third. Sign-off's drc and ir groups were last run on the top before the ECO (`runs/top_route_stages.rst`): drc found 18 markers in 5 rules in its 520 sampled windows, all in the strip, and ir passed (0.62% on VDD and 0.64% on VSS against 1.5%). The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized: a wider strip, which changes the die derived in the specification, is the fix that the density points to. Each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2.
 - flat timing of the top (`make flat-timing`, `runs/top_clock_eco.rst`): setup +11.0 ps at SS, and hold -10.1 ps at FF (TNS -303 ps) and -1.5 ps at SS on three paths from input ports into slices (`eg_pcp[2]` into slice 0, `scan_in[88]` and `scan_in[76]` into slices 5 and 4), where sign-off, timing the slices by their views, reads +8.8 ps: a port's budget counts from the register nearest the mean clock arrival, which in flat timing takes in every slice register and in the views' timing the strip's alone. A hold margin on the port-to-slice paths that covers this is the fix, not in this build. The balances of the clock-tree and global-route stages still take each slice's insertion from its timing view (the latest register, about 47 ps at SS and 32 at FF after the registers' mean), so a rebuild leans on the ECO stage's balance to correct them
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's ECO-stage final database (`runs/top_clock_eco.rst`) the SLVT share (9.1%), gaps and reservation pass, its cells (47,300) are over the ceiling of 32,000, and the IR share passes only on the figures of the `top_route_stages` sign-off run, since no ir run was made on this database
 - the top's size: about 2.9 times its planned 16,000 cells after routing, mostly storage in flip-flops
