@@ -51,7 +51,7 @@ Closed:
 - RTL freeze, at commit 3aa6744
 - the top rebuilt on the signed-off slice to GDS (`runs/top_route_stages.rst`): its route in two stages, the second being the timing ECO on the first stage's database (247 hold buffers and the net that had stopped the router routed again) and the router's INCR pass in a session of its own; in its whole sign-off run, slack passes in every mode and corner (setup +26.1 ps at SS, hold +6.0 ps at FF) and electrical passes, where `top_signoff` had missed both, and the scan flush of its final databases passes (117 chains)
 - the clock balance of the routed top on its extracted wires (`runs/top_clock_eco.rst`): the slices' insertion taken as their registers' mean, 27 delay buffers, and flat timing with every slice within the 30 ps budget at SS and FF (-16.1 to +25.2 ps), where slices 4 to 7 had been 57 to 61 ps early; the ECO stage's route took the router from 980 violations to 2 in one session, and the scan flush of its final databases passes (117 chains)
-- the top's hand-off views from the ECO stage's final database (`runs/top_clock_eco.rst`, before the last route ECO; not yet written again from the final database after it) (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
+- the top's hand-off views from its final database after the last route ECO (`runs/top_clock_eco.rst`) (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
