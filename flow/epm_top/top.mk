@@ -166,6 +166,21 @@ top-eco: $(TOP)/8_detail_route.odb
 	ECO_OUT=$(TOP)/8_eco_trial.odb $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco_trial.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco_trial.log
 
+# Trial, outside the chain: the timing ECO on the last route ECO's database with a hold margin on
+# the port-to-slice paths (flow/epm_top/eco_port_hold.sdc, read by flow/epm_top/eco_trial.tcl),
+# then its route. HOLD_TRIAL_THREADS
+# sets the threads, so that the trial can run beside a sign-off run.
+HOLD_TRIAL_THREADS ?= 14
+.PHONY: top-hold-trial
+top-hold-trial: $(TOP)/8_fix.odb
+	rm -f $(TOP)/8_hold_trial_unrouted.odb
+	ECO_IN=$(TOP)/8_fix.odb ECO_OUT=$(TOP)/8_hold_trial.odb ECO_REROUTE=/dev/null ECO_SDC=flow/epm_top/eco_port_hold.sdc \
+	  openroad -no_init -no_splash -threads $(HOLD_TRIAL_THREADS) -exit flow/epm_top/eco_trial.tcl > $(TOP)/8_hold_trial_eco.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_hold_trial_eco.log
+	ROUTE_STEM=$(TOP)/8_hold_trial ROUTE_FIRST=0 ROUTE_LAST=3 \
+	  openroad -no_init -no_splash -threads $(HOLD_TRIAL_THREADS) -exit flow/epm_top/route_steps.tcl > $(TOP)/8_hold_trial_route.log
+	@grep -E '^route pass' $(TOP)/8_hold_trial_route.log
+
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
 $(TOP)/9_final.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
