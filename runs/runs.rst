@@ -196,3 +196,12 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 2, both in the strip
      - 1037.184 x 244.608 um, 47,214 cells
+   * - ``top_signoff_final``
+     - top
+     - whole sign-off run on the final database of ``top_clock_eco``: every check passes but three pending rows with nothing left under them
+     - +26.3 (sign-off)
+     - 0
+     - +7.3 (sign-off); -9.6 in flat timing
+     - 0
+     - 0 (router's checker); no drc marker in 520 windows
+     - 1037.184 x 244.608 um, 47,214 cells
