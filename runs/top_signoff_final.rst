@@ -79,3 +79,4 @@ Each of those paths reads 17.4 to 21.2 ps less hold in flat timing than in the v
 ``make top-hold-trial`` runs the timing ECO on ``8_fix.odb`` with ``flow/epm_top/eco_port_hold.sdc`` read over the sign-off SDC (a minimum input delay of -16 ps on the data ports that reach the slices, for the repair only), then the route.
 With 6 threads beside the first sign-off run, the ECO found 230 endpoints under its margin and inserted 236 hold buffers (472 nets to route).
 Its route was stopped during the INCR pass, at 40% of the die after 80 minutes with 189 violations counted so far, to leave memory and cores to the sign-off run; the trial has no routed result, and its database (``8_hold_trial_unrouted.odb``) waits for a route with 14 threads.
+A second start of the route alone, with 8 threads beside the second sign-off run, had reached 10% of the die after 25 minutes with the machine's load at 22 on its 15 cores and 3 GB of memory left, and was stopped as well.
