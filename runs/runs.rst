@@ -198,7 +198,7 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 1037.184 x 244.608 um, 47,214 cells
    * - ``top_signoff_final``
      - top
-     - whole sign-off run on the final database of ``top_clock_eco``: every check passes but three pending rows with nothing left under them
+     - two whole sign-off runs on the final database of ``top_clock_eco``: the first failed only on three pending rows with nothing left under them; the second, with them removed, ends SIGNOFF PASS
      - +26.3 (sign-off)
      - 0
      - +7.3 (sign-off); -9.6 in flat timing

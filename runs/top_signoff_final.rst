@@ -67,7 +67,19 @@ Second whole run
 ----------------
 
 ``signoff run signoff/epm_top.toml -j 14``, with the pending list empty and the figures of the first run in ``runs/signoff.csv``, on the same database.
-Its result is in the section below when it has ended.
+It took 10883 s and ended ``SIGNOFF PASS epm_top``; its report:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3832 s
+   PASS  lvs          7 of 7 items passed, 4062 s
+   PASS  slack        57 of 57 items passed, 4857 s
+   PASS  clocks       24 of 24 items passed, 9902 s
+   PASS  routing      6 of 6 items passed, 10475 s
+   PASS  ir           2 of 2 items passed, 10883 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS epm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 
 Trial: hold margin on the port-to-slice paths
 ---------------------------------------------

@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_eco_final.png` (`runs/top_clock_eco.rst`, the top rebuilt on the signed-off slice, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Sign-off status.** The slice is signed off: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`), taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39), had a whole `signoff run` on its final database (`runs/top_signoff_final.rst`) in which every check passed but three, routing, drc and record, and each of those failed only on its pending row, which had nothing left to cover: the router's checker and drc find no violation, and the run recorded the top's figures in `runs/signoff.csv`. Those rows are removed, and `signoff/pending` is empty. A second whole run on the same database, with the empty pending list, is the one that can end `SIGNOFF PASS epm_top`; its result, when it has ended, is in `runs/top_signoff_final.rst`, and until then the top is not signed off. Flat timing across the hierarchy, our own check, still misses hold on input-port paths into slices (below).
+**Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0, figures in `runs/signoff.csv`). Flat timing across the hierarchy, our own check, still misses hold on input-port paths into slices, and the top's placed cells are over their ceiling (below).
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -53,11 +53,12 @@ Closed:
 - the clock balance of the routed top on its extracted wires (`runs/top_clock_eco.rst`): the slices' insertion taken as their registers' mean, 27 delay buffers, and flat timing with every slice within the 30 ps budget at SS and FF (-16.1 to +25.2 ps), where slices 4 to 7 had been 57 to 61 ps early; the ECO stage's route took the router from 980 violations to 2 in one session, and the scan flush of its final databases passes (117 chains)
 - the top's hand-off views from its final database after the last route ECO (`runs/top_clock_eco.rst`) (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
 - the top's first whole sign-off run on its final database (`runs/top_signoff_final.rst`): 27 groups pass, among them lvs, drc (no marker in its 520 windows), ir (0.62% and 0.64%), slack (setup +26.3 ps at SS, hold +7.3 ps at FF in every mode), clocks and electrical, and routing, drc and record fail only on pending rows that had nothing left under them; the run recorded the top's row of `runs/signoff.csv`
+- the top signed off: the second whole run on the same database, with the pending list empty, ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`)
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` is empty; each open item is below):
-- the top's sign-off (`runs/top_signoff_final.rst`): its first whole run on the final database failed only on three pending rows with nothing left under them (routing, drc, record), which are removed; the second whole run, with the pending list empty, decides `SIGNOFF PASS epm_top`, and its result is in that record once it has ended. The strip's cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
+- the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
 - flat timing of the top (`make flat-timing`, `runs/top_clock_eco.rst`, `runs/top_signoff_final.rst`): setup +11.0 ps at SS; hold -9.6 ps at FF (105 endpoints, TNS -249.5 ps) and -3.2 ps at SS (4 endpoints), every one of them a path from an input port into a slice, where sign-off, timing the slices by their views, reads +7.3 ps: each such path reads 17.4 to 21.2 ps less hold flat than in the views' timing, since a port's budget counts from the mean clock arrival at the registers, which in flat timing takes in every slice register and in the views' timing the strip's alone. A hold margin on the port-to-slice paths is the fix: `make top-hold-trial` (the timing ECO with `flow/epm_top/eco_port_hold.sdc`) inserted 236 hold buffers, and its route was stopped in its first pass to leave the machine to the sign-off run, so it has no routed result yet. The balances of the clock-tree and global-route stages still take each slice's insertion from its timing view (the latest register, about 47 ps at SS and 32 at FF after the registers' mean), so a rebuild leans on the ECO stage's balance to correct them
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the first whole run of `runs/top_signoff_final.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,300) are over the ceiling of 32,000
 - the top's size: about 2.9 times its planned 16,000 cells after routing, mostly storage in flip-flops
