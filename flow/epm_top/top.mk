@@ -166,23 +166,26 @@ top-eco: $(TOP)/8_detail_route.odb
 	ECO_OUT=$(TOP)/8_eco_trial.odb $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco_trial.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco_trial.log
 
-# Trial, outside the chain: the timing ECO on the last route ECO's database with a hold margin on
-# the port-to-slice paths (flow/epm_top/eco_port_hold.sdc, read by flow/epm_top/eco_trial.tcl),
-# then its route. HOLD_TRIAL_THREADS
-# sets the threads, so that the trial can run beside a sign-off run.
-HOLD_TRIAL_THREADS ?= 14
-.PHONY: top-hold-trial
-top-hold-trial: $(TOP)/8_fix.odb
-	rm -f $(TOP)/8_hold_trial_unrouted.odb
-	ECO_IN=$(TOP)/8_fix.odb ECO_OUT=$(TOP)/8_hold_trial.odb ECO_REROUTE=/dev/null ECO_SDC=flow/epm_top/eco_port_hold.sdc \
-	  openroad -no_init -no_splash -threads $(HOLD_TRIAL_THREADS) -exit flow/epm_top/eco_trial.tcl > $(TOP)/8_hold_trial_eco.log
-	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_hold_trial_eco.log
-	ROUTE_STEM=$(TOP)/8_hold_trial ROUTE_FIRST=0 ROUTE_LAST=3 \
-	  openroad -no_init -no_splash -threads $(HOLD_TRIAL_THREADS) -exit flow/epm_top/route_steps.tcl > $(TOP)/8_hold_trial_route.log
-	@grep -E '^route pass' $(TOP)/8_hold_trial_route.log
+# The port hold stage, on the last route ECO's database: the timing ECO with a hold margin on the
+# paths from the input ports into the slices (flow/epm_top/eco_port_hold.sdc, read by
+# flow/epm_top/eco_port_hold.tcl), which flat timing needs where the views' timing does not: a
+# port's budget counts from the mean clock arrival at the registers, which in flat timing takes in
+# every slice register, and such paths read 17 to 21 ps less hold flat (run record
+# "Port hold stage"). Then one route session: the INCR pass and up to six repair passes. The ECO
+# runs with 6 threads, as it did for the database that was signed off.
+HOLD_ECO_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
+$(TOP)/8_hold.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/eco_port_hold.tcl flow/epm_top/eco_port_hold.sdc flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/8_hold.odb: $(TOP)/8_hold.inputs
+	rm -f $(TOP)/8_hold_unrouted.odb
+	ECO_IN=$(TOP)/8_fix.odb ECO_OUT=$(TOP)/8_hold.odb ECO_REROUTE=/dev/null ECO_SDC=flow/epm_top/eco_port_hold.sdc \
+	  $(HOLD_ECO_OPENROAD) flow/epm_top/eco_port_hold.tcl > $(TOP)/8_hold_eco.log
+	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_hold_eco.log
+	ROUTE_STEM=$(TOP)/8_hold ROUTE_FIRST=0 ROUTE_LAST=6 \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_hold_route.log
+	@grep -E '^route pass' $(TOP)/8_hold_route.log
 
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
-$(TOP)/9_final.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/9_final.inputs: $(TOP)/8_hold.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
 	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log
