@@ -99,8 +99,9 @@ what = "unread_input"
 names = ["bc_data[41]"]
 reason = "bit 41 of the broadcast data is reserved in every operation's format"
 
-# the slice alone, for what the top never drives: a long up_ready low and the expiring report's VP
+# the slice alone: a long up_ready low and the expiring report's VP, which the top never drives
+# or shows, and the report counter past 65,536 with every report seen
 [[extra_bench]]
 top = "epm_slice_tb"
 files = ["tb/epm_slice_tb.sv"]
-plusargs = ["+test=ports"]
+plusargs = ["+test=ports", "+test=counter"]

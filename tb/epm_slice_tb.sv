@@ -260,10 +260,154 @@ module epm_slice_tb;
     received.delete();
   endtask
 
+  // READ_COUNTER, answered with read data
+  task automatic read_counter(input int counter, output logic [31:0] value);
+    longint start;
+    send(OP_READ_COUNTER, BC_ADDR_W'(counter), '0);
+    start = cycle;
+    while (received.size() == 0 && cycle - start < 200) wait_cycles(1);
+    value = 'x;
+    if (received.size() != 1 || received[0].kind !== UP_READ_DATA || received[0].data[UP_DATA_W-1:32] !== '0)
+      fail($sformatf("READ_COUNTER %0d: %0d messages, the first of type %0d", counter, received.size(),
+                     received.size() > 0 ? received[0].kind : 3'bx));
+    else value = received[0].data[31:0];
+    received.delete();
+  endtask
+
+  // reset, table clear, then PENDING_DEPTH credits of each kind in consecutive cycles
+  task automatic reset_slice();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    out_of_reset = 0;
+    wait_cycles(6);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released = cycle;
+    ingress_credits = 0;
+    egress_credits = 0;
+    first_credit = '{0, 0};
+    last_credit = '{0, 0};
+    received.delete();
+    wait_cycles(2);
+    out_of_reset = 1;
+
+    wait_cycles(300);
+    if (ingress_credits != PENDING_DEPTH || egress_credits != PENDING_DEPTH)
+      fail($sformatf("%0d ingress and %0d egress credits after the clear", ingress_credits, egress_credits));
+    foreach (first_credit[kind]) begin
+      string name;
+      name = kind == 0 ? "ingress" : "egress";
+      if (first_credit[kind] < released + 256 || last_credit[kind] - first_credit[kind] != PENDING_DEPTH - 1)
+        fail($sformatf("%s credits in cycles %0d to %0d after the reset, expected %0d in a row after the 256-cycle clear",
+                       name, first_credit[kind] - released, last_credit[kind] - released, PENDING_DEPTH));
+    end
+    if (received.size() != 0) fail("message before any operation");
+  endtask
+
+  // Only more than 65,536 reports reach the upper half of the expiring-report counter. Entries
+  // that nobody hits stay expiring and are reported on every pass, and with the sweep interval
+  // at 1 a pass costs about 5 cycles a report.
+  localparam int COUNTER_KEYS = 1024;
+  localparam int REPORTS_WANTED = 65536;
+
+  int reports_of [logic [KEY_W-1:0]];
+  logic [VP_W-1:0] installed [logic [KEY_W-1:0]];
+  int reports_seen;
+
+  task automatic take_reports();
+    foreach (received[index]) begin
+      logic [KEY_W-1:0] key;
+      logic [VP_W-1:0] vp;
+      key = received[index].data[KEY_W-1:0];
+      vp = received[index].data[KEY_W +: VP_W];
+      if (received[index].kind !== UP_EXPIRING || received[index].data[UP_DATA_W-1:KEY_W+VP_W] !== '0
+          || !installed.exists(key) || installed[key] !== vp) begin
+        fail($sformatf("message of type %0d data %0h while the sweep reports installed keys", received[index].kind,
+                       received[index].data));
+      end else begin
+        reports_of[key] = (reports_of.exists(key) ? reports_of[key] : 0) + 1;
+        reports_seen++;
+      end
+    end
+    received.delete();
+  endtask
+
+  task automatic report_counter();
+    logic [KEY_W-1:0] keys [$];
+    bit chosen [logic [KEY_W-1:0]];
+    logic [31:0] value;
+    int fewest;
+    int most;
+    longint start;
+
+    // random keys, each with its own VP; a key whose buckets are both full answers FAILED
+    while (keys.size() < COUNTER_KEYS) begin
+      logic [KEY_W-1:0] key;
+      key = KEY_W'($urandom);
+      if (!chosen.exists(key)) keys.push_back(key);
+      chosen[key] = 1;
+    end
+    foreach (keys[index]) send(OP_INSTALL, BC_ADDR_W'(index % 256), BC_DATA_W'({VP_W'(index), keys[index]}));
+    start = cycle;
+    while (received.size() < keys.size() && cycle - start < 2000) wait_cycles(10);
+    if (received.size() != keys.size()) fail($sformatf("%0d answers to %0d installs", received.size(), keys.size()));
+    foreach (received[index]) begin
+      logic [2:0] status;
+      status = received[index].data[10:8];
+      if (index >= keys.size()) break;
+      if (received[index].kind !== UP_ANSWER || received[index].data[7:0] !== 8'(index)
+          || !(status inside {ST_DONE, ST_FAILED}) || received[index].data[24:13] !== VP_W'(index))
+        fail($sformatf("install %0d answered type %0d data %0h", index, received[index].kind, received[index].data));
+      else if (status == ST_DONE) installed[keys[index]] = VP_W'(index);
+    end
+    received.delete();
+    if (installed.num() < COUNTER_KEYS / 2) fail($sformatf("only %0d of %0d keys installed", installed.num(), COUNTER_KEYS));
+
+    // The first pass steps every entry to old, and every later one reports it.
+    reports_seen = 0;
+    send(OP_SET_SWEEP, '0, BC_DATA_W'(16'd1));
+    start = cycle;
+    while (reports_seen < REPORTS_WANTED && cycle - start < 8 * REPORTS_WANTED) begin
+      wait_cycles(1000);
+      take_reports();
+    end
+    send(OP_SET_SWEEP, '0, '0);
+    wait_cycles(300);
+    take_reports();
+    $display("%0d expiring reports of %0d entries in %0d cycles", reports_seen, installed.num(), cycle - start);
+    if (reports_seen < REPORTS_WANTED) fail($sformatf("%0d expiring reports in %0d cycles", reports_seen, cycle - start));
+
+    // a pass that the stop cut short reported only some entries
+    fewest = reports_seen;
+    most = 0;
+    foreach (installed[key]) begin
+      int count;
+      count = reports_of.exists(key) ? reports_of[key] : 0;
+      if (count < fewest) fewest = count;
+      if (count > most) most = count;
+    end
+    if (most - fewest > 1) fail($sformatf("entries reported from %0d to %0d times", fewest, most));
+
+    read_counter(2, value);
+    if (value !== 32'(reports_seen)) fail($sformatf("expiring-report counter reads %0d after %0d reports", value, reports_seen));
+    for (int counter = 0; counter < 4; counter += 3) begin
+      read_counter(counter, value);
+      if (value !== '0) fail($sformatf("counter %0d reads %0d without lookups", counter, value));
+    end
+
+    // every counter clears at reset, both halves
+    reset_slice();
+    for (int counter = 0; counter < 4; counter++) begin
+      read_counter(counter, value);
+      if (value !== '0) fail($sformatf("counter %0d reads %0h after the reset", counter, value));
+    end
+  endtask
+
+  string test_name;
+
   initial begin
-    string test_name;
     if (!$value$plusargs("test=%s", test_name)) test_name = "ports";
-    if (test_name != "ports") begin
+    if (!(test_name inside {"ports", "counter"})) begin
       $display("MISMATCH: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -288,28 +432,14 @@ module epm_slice_tb;
     scan_mode = 1'b0;
     scan_in = '0;
     core_rst_n = 1'b0;
-    wait_cycles(6);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    released = cycle;
-    wait_cycles(2);
-    out_of_reset = 1;
+    reset_slice();
 
-    // the table clear, then PENDING_DEPTH credits of each kind in consecutive cycles
-    wait_cycles(300);
-    if (ingress_credits != PENDING_DEPTH || egress_credits != PENDING_DEPTH)
-      fail($sformatf("%0d ingress and %0d egress credits after the clear", ingress_credits, egress_credits));
-    foreach (first_credit[kind]) begin
-      string name;
-      name = kind == 0 ? "ingress" : "egress";
-      if (first_credit[kind] < released + 256 || last_credit[kind] - first_credit[kind] != PENDING_DEPTH - 1)
-        fail($sformatf("%s credits in cycles %0d to %0d after the reset, expected %0d in a row after the 256-cycle clear",
-                       name, first_credit[kind] - released, last_credit[kind] - released, PENDING_DEPTH));
+    if (test_name == "ports") begin
+      answer_queue();
+      expiring_report();
+    end else begin
+      report_counter();
     end
-    if (received.size() != 0) fail("message before any operation");
-
-    answer_queue();
-    expiring_report();
     wait_cycles(50);
     if (ingress_credits != PENDING_DEPTH || egress_credits != PENDING_DEPTH)
       fail($sformatf("%0d ingress and %0d egress credits at the end", ingress_credits, egress_credits));
@@ -320,7 +450,9 @@ module epm_slice_tb;
 
   // watchdog
   initial begin
-    #(20000.0 * core_period);
+    longint limit;
+    limit = $test$plusargs("test=counter") ? 600000 : 20000;
+    #(limit * core_period);
     $display("MISMATCH: watchdog after %0d cycles", cycle);
     $display("BENCH FAIL");
     $finish;

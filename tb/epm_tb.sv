@@ -117,6 +117,7 @@ module epm_tb;
   end
 
   longint cycle = 0;
+  longint watchdog_limit = 60000;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -2788,12 +2789,104 @@ module epm_tb;
     stop_traffic();
     drain_events();
     check_counters();
+    check_free_count();
+    expect_register(REG_COUNT_EVENT_DROP, 32'h0, "COUNT_EVENT_DROP");
+    report_counter_carry();
     finish_test();
   endtask
 
-  // watchdog
+  // Only more than 65,536 reports reach the upper half of the expiring-report counter. Slices 0
+  // and 4 learn about 600 keys of one LAG, whose mask then moves to slice 5, so that no exchange
+  // deletes a copy and every pass of the sweep (interval 1) reports every copy again. Pipe 5
+  // takes a lookup in every cycle, so slice 5 never answers the queries of the first
+  // INFLIGHT_ENTRIES reports, and the top drops and counts every later one. The two slices
+  // sweep in step and share the top's receivers at well under one report a cycle.
+  task automatic report_counter_carry();
+    localparam int LAG = 5;
+    localparam logic [7:0] COUNTING = 8'h11;
+    localparam int ROUNDS = 10;
+    localparam int REPORTS_WANTED = 2 * 65536 + 1024;
+    logic [31:0] free_count;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    int pushed;
+    int value;
+    int total;
+    longint start;
+    lookup_t blocking;
+    logic [41:0] unused;
+    watchdog_limit = cycle + 600000;
+
+    // learning on pipe 4, in rounds that the free list holds
+    set_lag_mask(LAG, COUNTING);
+    pushed = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      reg_read(REG_FREE_COUNT, free_count);
+      push_vps(FREE_LIST_DEPTH - int'(free_count));
+      pushed += FREE_LIST_DEPTH - int'(free_count);
+      for (int count = 0; count < FREE_LIST_DEPTH; count++) begin
+        ig_script[4].push_back(lookup_of(4, fresh_key(LAG)));
+        ig_on[4] = 1;
+        wait_cycles(24);
+      end
+    end
+    wait_cycles(200);
+    reg_read(REG_FREE_COUNT, free_count);
+    set_lag_mask(LAG, 8'h20);
+
+    blocking = disabled_lookup();
+    for (int port = 0; port < 64; port++) if (!port_enabled[5][port]) blocking.port = port[5:0];
+    ig_flows[5].push_back(blocking);
+    ig_every_cycle[5] = 1;
+    ig_on[5] = 1;
+
+    reg_read(REG_COUNT_REPORT_DROP, drops_before);
+    command_ok(OP_SET_SWEEP, COUNTING, 32'h0, 32'h1, unused);
+    start = cycle;
+    do begin
+      wait_cycles(2000);
+      reg_read(REG_COUNT_REPORT_DROP, drops);
+    end while (drops - drops_before < REPORTS_WANTED && cycle - start < 500000);
+    command_ok(OP_SET_SWEEP, COUNTING, 32'h0, 32'h0, unused);
+    wait_cycles(300);
+    reg_read(REG_COUNT_REPORT_DROP, drops);
+    $display("slices 0 and 4: %0d copies each, %0d expiring reports dropped in %0d cycles", pushed - int'(free_count),
+             drops - drops_before, cycle - start);
+
+    // pipe 5 idle, so slice 5 answers the held queries
+    ig_every_cycle[5] = 0;
+    ig_flows[5].delete();
+    wait_cycles(200);
+    total = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!COUNTING[slice]) continue;
+      read_counter(slice, COUNTER_EXPIRING_SENT, value);
+      if (value < 65536) fail($sformatf("slice %0d sent only %0d expiring reports", slice, value));
+      total += value;
+    end
+    if (total != int'(drops - drops_before) + INFLIGHT_ENTRIES)
+      fail($sformatf("slices 0 and 4 count %0d expiring reports, the top dropped %0d and held %0d", total,
+                     drops - drops_before, INFLIGHT_ENTRIES));
+
+    // both halves clear
+    assert_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    @(negedge fabric_clk);
+    wait_ready();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!COUNTING[slice]) continue;
+      for (int counter = 0; counter < 4; counter++) begin
+        read_counter(slice, counter, value);
+        if (value != 0) fail($sformatf("slice %0d counter %0d reads %0h after the core reset", slice, counter, value));
+      end
+    end
+    expect_register(REG_COUNT_REPORT_DROP, 32'h0, "COUNT_REPORT_DROP after the core reset");
+  endtask
+
+  // watchdog, which a long phase moves on
   initial begin
-    #(60000.0 * core_period);
+    while (cycle < watchdog_limit) #(1000.0 * core_period);
     $display("MISMATCH: watchdog after %0d cycles in test %s", cycle, test_name);
     $display("BENCH FAIL");
     $finish;
