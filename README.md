@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_eco_final.png` (`runs/top_clock_eco.rst`, the top rebuilt on the signed-off slice, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0, figures in `runs/signoff.csv`). Flat timing across the hierarchy, our own check, still misses hold on input-port paths into slices, and the top's placed cells are over their ceiling (below).
+**Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0, figures in `runs/signoff.csv`). Since then the final stage takes the database of a port hold stage (`runs/top_port_hold.rst`, flow of commit 93ed01a), on which flat timing across the hierarchy, our own check, passes at SS and FF; that database's whole sign-off run had not ended at this commit. The top's placed cells are over their ceiling (below).
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -22,7 +22,7 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 |---|---|---|---|
 | core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice: setup +11.0 ps at SS (sign-off); top: +26.3 ps at SS in every mode (sign-off), +11.0 ps in flat timing | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
 | hold, SS and FF | no negative slack | slice: +4.5 ps at FF in every mode (sign-off); top: +7.3 ps at FF and +16.4 ps at SS in every mode (sign-off); flat timing misses: -9.6 ps at FF (105 endpoints, TNS -249.5 ps) and -3.2 ps at SS (4 endpoints), all on input-port paths into slices | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
-| clock offset per slice | within 30 ps of the strip's mean at SS and FF | flat timing: -4.2 to +25.6 ps at SS, -15.7 to +4.8 ps at FF | `top_clock_eco`, 0689c97 |
+| clock offset per slice | within 30 ps of the strip's mean at SS and FF | flat timing: -4.1 to +25.7 ps at SS, -15.6 to +4.9 ps at FF | `top_port_hold`, 93ed01a |
 | ingress latency | at most 8 cycles | 7 | bench `workload`, b3ba3c1 |
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
@@ -31,8 +31,8 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 | static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS; top 0.62% VDD and 0.64% VSS (sign-off) | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
 | cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 47,300 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `top_clock_eco`, 66239cb |
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96; the flush of the routed top passes all 117 chains, the slices' included | `slice_pending_depth`; `top_route_trial`; `top_signoff`, f1d21fa |
-| coverage | 90% lines and branches | top 97.5% and 96.5%; slice 98.4% and 97.0% | sign-off function runs, f27ce08 |
-| mutants | 26 of 30, 14 of 20 | top 27 and 17; slice 29 and 18 | sign-off function runs, f27ce08 |
+| coverage | 90% lines and branches | top 97.6% and 96.8%; slice 98.8% and 97.9% | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
+| mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
 | DRC, LVS | the kit's decks | slice passes both (sign-off); top passes both (sign-off: no DRC marker in the 520 of 2,600 windows that the deck ran, 258 rules; LVS by trace, 0 shorts and 0 opens) | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
 
 ## Status
@@ -59,10 +59,9 @@ Closed:
 
 Open (`signoff/pending` is empty; each open item is below):
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
-- flat timing of the top (`make flat-timing`, `runs/top_clock_eco.rst`, `runs/top_signoff_final.rst`): setup +11.0 ps at SS; hold -9.6 ps at FF (105 endpoints, TNS -249.5 ps) and -3.2 ps at SS (4 endpoints), every one of them a path from an input port into a slice, where sign-off, timing the slices by their views, reads +7.3 ps: each such path reads 17.4 to 21.2 ps less hold flat than in the views' timing, since a port's budget counts from the mean clock arrival at the registers, which in flat timing takes in every slice register and in the views' timing the strip's alone. A hold margin on the port-to-slice paths is the fix: `make top-hold-trial` (the timing ECO with `flow/epm_top/eco_port_hold.sdc`) inserted 236 hold buffers, and its route was stopped in its first pass to leave the machine to the sign-off run, so it has no routed result yet. The balances of the clock-tree and global-route stages still take each slice's insertion from its timing view (the latest register, about 47 ps at SS and 32 at FF after the registers' mean), so a rebuild leans on the ECO stage's balance to correct them
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the first whole run of `runs/top_signoff_final.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,300) are over the ceiling of 32,000
 - the top's size: about 2.9 times its planned 16,000 cells after routing, mostly storage in flip-flops
-- surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports), 29 (a lost reset of one counter's upper half in slice 4, which shows only once that half has counted, after 65,536 reports: its last run, `tables`, passes from the fixed start that the mutants check gives it, and the same run from a random start fails on that counter); slice 23, 93 and 110 for the same reasons
+- surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports); slice 23 and 110 for the same reasons. The expiring-report counter's upper half (top 29, slice 93) is now caught: the top's `tables` run and the slice bench's new `counter` run send more than 65,536 reports, check the count exactly and then that a core reset clears it, which took the top's `tables` run from about 44,000 to 434,000 cycles
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
 - `make signoff` has not yet run to its end in one session: started twice on an empty build folder (`runs/clean_build.rst`, `runs/clean_build_2.rst`), it rebuilt the slice and passed its sign-off and took the top to global route in about 3 hours; the top's first route stage then took 2 hours 48 minutes, and its second stage, the final stage and the top's sign-off were run from that build folder in a later session (`runs/top_route_stages.rst`)
 - the kit-update ECO is not started; the slice's final database holds one instance that the update bans (an SLVT AOI211x1), since the platform already bars cells of sub-x1 drive, and the top's was not counted (`runs/clean_build_2.rst`)
@@ -86,7 +85,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and four repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. `8_fix.odb` is a last route ECO on the ECO stage's database for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, whose database the final stage takes. `make top-hold-trial` is the timing ECO on `8_fix.odb` with a hold margin on the port-to-slice paths (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_trial.tcl`) and its route, outside the chain, as a trial.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and four repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. `8_fix.odb` is a last route ECO on the ECO stage's database for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`. The port hold stage (`8_hold.odb`), whose database the final stage takes, runs the timing ECO on `8_fix.odb` with a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and routes it in one session.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
