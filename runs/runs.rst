@@ -205,3 +205,12 @@ Setup is at SS and hold at FF unless noted, in ps; overflow is global routing's,
      - 0
      - 0 (router's checker); no drc marker in 520 windows
      - 1037.184 x 244.608 um, 47,214 cells
+   * - ``top_port_hold``
+     - top
+     - port hold stage (236 hold buffers on the port-to-slice paths, routed to 0 violations), GDS, flat timing and a whole sign-off run, which ends SIGNOFF PASS
+     - +27.2 (sign-off)
+     - 0
+     - +11.0 (sign-off); +1.5 in flat timing
+     - 0
+     - 0 (router's checker); no drc marker in 520 windows
+     - 1037.184 x 244.608 um, 47,450 cells

@@ -126,3 +126,59 @@ The top's exact count leans on pipe 5 holding slice 5 busy in every cycle, and t
 
 The top's mutants group took 2,212 s and its gatesim 1,188 s with 4 jobs on a loaded machine.
 The slice's mutants check counts the slice bench as an extra bench; on the design's own bench alone it catches 86.7% and 85.0%, the figures that bind at a release.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/epm_top.toml -j 14 --record`` on the final database of commit 93ed01a (the benches of that commit), 9,432 s, with the pending list empty.
+It ended ``SIGNOFF PASS epm_top`` and wrote the top's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2529 s
+   PASS  slack        57 of 57 items passed, 3721 s
+   PASS  power        4 of 4 items passed, 3973 s
+   PASS  drc          3 of 3 items passed, 4487 s
+   PASS  clocks       24 of 24 items passed, 8124 s
+   PASS  ir           2 of 2 items passed, 8722 s
+   PASS  routing      6 of 6 items passed, 9432 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS epm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``top_signoff_final``
+     - This run
+   * - setup, SS, every mode but shift
+     - +26.3 ps
+     - +27.2 ps (``access_addr[2]`` to a LAG-mask clock gate's enable)
+   * - hold, FF, every mode
+     - +7.3 ps (``scan_in[88]`` into slice 5)
+     - +11.0 ps (a free-list scan path in the strip)
+   * - hold, SS and TT
+     - +16.4 ps at SS
+     - +28.3 ps at SS (``scan_in[91]`` into slice 5), +20.0 ps at TT
+   * - drc
+     - no marker in 520 of 2,600 windows
+     - no marker in 520 of 2,600 windows (258 rules)
+   * - routing
+     - 0 violations, 0 shorts, 0 opens; 639,306 um
+     - 0 violations, 0 shorts, 0 of 49,554 signal nets open; 639,445 um
+   * - ir, static
+     - 0.62% VDD, 0.64% VSS
+     - 0.62% VDD, 0.64% VSS
+   * - clocks
+     - port registers within 18 ps of the mean
+     - port registers within 17.8 ps of the mean at SS; clock-pin slew 37.3 ps at TT
+   * - power, TT, workload
+     - 521 mW
+     - 521 mW
+   * - cell area
+     - 7,104 um2
+     - 7,121 um2
+
+Sign-off times the slices by their views, as its note says, and the flat timing above is our own check beside it.
+Our own target checks (``make targets`` with this run's report) pass but for the top's cells: 47,536 placed, over the ceiling of 32,000.
+The function groups of this run used the benches before commit 568a377; the function runs above repeat them on the new benches.

@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_eco_final.png` (`runs/top_clock_eco.rst`, the top rebuilt on the signed-off slice, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0, figures in `runs/signoff.csv`). Since then the final stage takes the database of a port hold stage (`runs/top_port_hold.rst`, flow of commit 93ed01a), on which flat timing across the hierarchy, our own check, passes at SS and FF; that database's whole sign-off run had not ended at this commit. The top's placed cells are over their ceiling (below).
+**Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0). The final stage now takes the database of a port hold stage, 236 hold buffers on the paths from the input ports into the slices, on which flat timing across the hierarchy, our own check, passes at SS and FF, and `signoff run signoff/epm_top.toml` on that final database ends `SIGNOFF PASS epm_top` again (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). The top's placed cells are over their ceiling (below).
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -20,20 +20,20 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice: setup +11.0 ps at SS (sign-off); top: +26.3 ps at SS in every mode (sign-off), +11.0 ps in flat timing | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
-| hold, SS and FF | no negative slack | slice: +4.5 ps at FF in every mode (sign-off); top: +7.3 ps at FF and +16.4 ps at SS in every mode (sign-off); flat timing misses: -9.6 ps at FF (105 endpoints, TNS -249.5 ps) and -3.2 ps at SS (4 endpoints), all on input-port paths into slices | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
+| core_clk / fabric_clk | 1.0 GHz / 250 MHz | slice: setup +11.0 ps at SS (sign-off); top: +27.2 ps at SS in every mode (sign-off), +11.0 ps in flat timing | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
+| hold, SS and FF | no negative slack | slice: +4.5 ps at FF in every mode (sign-off); top: +11.0 ps at FF and +28.3 ps at SS in every mode (sign-off), +1.5 ps at FF and +9.6 ps at SS in flat timing | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
 | clock offset per slice | within 30 ps of the strip's mean at SS and FF | flat timing: -4.1 to +25.7 ps at SS, -15.6 to +4.9 ps at FF | `top_port_hold`, 93ed01a |
 | ingress latency | at most 8 cycles | 7 | bench `workload`, b3ba3c1 |
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
 | slice utilization | 52% | 51.5% on the 112.32 by 224.64 um outline, routed (12,797 of 24,869 um2) | `slice_signoff_3`, d9a6e8f |
-| SLVT share | at most 32% of cells | slice 8.8% routed; top 9.1% routed (own check) | `clean_build_2`, aed7c39; `top_clock_eco`, 66239cb |
-| static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS; top 0.62% VDD and 0.64% VSS (sign-off) | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
-| cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 47,300 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `top_clock_eco`, 66239cb |
+| SLVT share | at most 32% of cells | slice 8.8% routed; top 9.1% routed (own check) | `clean_build_2`, aed7c39; `top_port_hold`, 93ed01a |
+| static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS; top 0.62% VDD and 0.64% VSS (sign-off) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
+| cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 47,536 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `top_port_hold`, 93ed01a |
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96; the flush of the routed top passes all 117 chains, the slices' included | `slice_pending_depth`; `top_route_trial`; `top_signoff`, f1d21fa |
 | coverage | 90% lines and branches | top 97.6% and 96.8%; slice 98.8% and 97.9% | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
 | mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
-| DRC, LVS | the kit's decks | slice passes both (sign-off); top passes both (sign-off: no DRC marker in the 520 of 2,600 windows that the deck ran, 258 rules; LVS by trace, 0 shorts and 0 opens) | `slice_signoff_3`, d9a6e8f; `top_signoff_final`, final stage of 0689c97 |
+| DRC, LVS | the kit's decks | slice passes both (sign-off); top passes both (sign-off: no DRC marker in the 520 of 2,600 windows that the deck ran, 258 rules; LVS by trace, 0 shorts and 0 opens) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
 
 ## Status
 
@@ -51,19 +51,21 @@ Closed:
 - RTL freeze, at commit 3aa6744
 - the top rebuilt on the signed-off slice to GDS (`runs/top_route_stages.rst`): its route in two stages, the second being the timing ECO on the first stage's database (247 hold buffers and the net that had stopped the router routed again) and the router's INCR pass in a session of its own; in its whole sign-off run, slack passes in every mode and corner (setup +26.1 ps at SS, hold +6.0 ps at FF) and electrical passes, where `top_signoff` had missed both, and the scan flush of its final databases passes (117 chains)
 - the clock balance of the routed top on its extracted wires (`runs/top_clock_eco.rst`): the slices' insertion taken as their registers' mean, 27 delay buffers, and flat timing with every slice within the 30 ps budget at SS and FF (-16.1 to +25.2 ps), where slices 4 to 7 had been 57 to 61 ps early; the ECO stage's route took the router from 980 violations to 2 in one session, and the scan flush of its final databases passes (117 chains)
-- the top's hand-off views from its final database after the last route ECO (`runs/top_clock_eco.rst`) (`make handoff-top`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
+- the top's hand-off views from its final database (`make handoff-top`, rebuilt on the port hold stage's database of `runs/top_port_hold.rst`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
 - the top's first whole sign-off run on its final database (`runs/top_signoff_final.rst`): 27 groups pass, among them lvs, drc (no marker in its 520 windows), ir (0.62% and 0.64%), slack (setup +26.3 ps at SS, hold +7.3 ps at FF in every mode), clocks and electrical, and routing, drc and record fail only on pending rows that had nothing left under them; the run recorded the top's row of `runs/signoff.csv`
 - the top signed off: the second whole run on the same database, with the pending list empty, ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`)
+- the port hold stage (`runs/top_port_hold.rst`): the timing ECO with a hold margin on the paths from the input ports into the slices, 236 hold buffers routed to no violation in one session; flat timing of the final database passes hold at SS (+9.6 ps) and FF (+1.5 ps), where it had missed by 3.2 and 9.6 ps at 109 endpoints, the scan flush passes (117 chains), and a whole sign-off run on it ends `SIGNOFF PASS epm_top` (setup +27.2 ps at SS, hold +11.0 ps at FF)
+- a bench test at each level for the expiring-report counter past 65,536 and its reset, which catches the two mutants that had survived on that counter (`runs/top_port_hold.rst`)
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` is empty; each open item is below):
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
-- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the first whole run of `runs/top_signoff_final.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,300) are over the ceiling of 32,000
-- the top's size: about 2.9 times its planned 16,000 cells after routing, mostly storage in flip-flops
+- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000
+- the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports); slice 23 and 110 for the same reasons. The expiring-report counter's upper half (top 29, slice 93) is now caught: the top's `tables` run and the slice bench's new `counter` run send more than 65,536 reports, check the count exactly and then that a core reset clears it, which took the top's `tables` run from about 44,000 to 434,000 cycles
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
-- `make signoff` has not yet run to its end in one session: started twice on an empty build folder (`runs/clean_build.rst`, `runs/clean_build_2.rst`), it rebuilt the slice and passed its sign-off and took the top to global route in about 3 hours; the top's first route stage then took 2 hours 48 minutes, and its second stage, the final stage and the top's sign-off were run from that build folder in a later session (`runs/top_route_stages.rst`)
+- `make signoff` has not yet run to its end in one session: started twice on an empty build folder (`runs/clean_build.rst`, `runs/clean_build_2.rst`), it rebuilt the slice and passed its sign-off and took the top to global route in about 3 hours; the top's first route stage then took 2 hours 48 minutes, and its second stage, the final stage and the top's sign-off were run from that build folder in a later session (`runs/top_route_stages.rst`); the ECO stages since then add three route sessions of about 1.5 to 2.5 hours each (`runs/top_clock_eco.rst`, `runs/top_port_hold.rst`)
 - the kit-update ECO is not started; the slice's final database holds one instance that the update bans (an SLVT AOI211x1), since the platform already bars cells of sub-x1 drive, and the top's was not counted (`runs/clean_build_2.rst`)
 
 ## Building
