@@ -8,7 +8,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 ![routed slice](runs/slice_final.png)
 
 The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
-The routed top is `runs/top_eco_final.png` (`runs/top_clock_eco.rst`, the top rebuilt on the signed-off slice, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
+The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the signed-off top after its port hold stage), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the signed-off slice, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
 **Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0). The final stage now takes the database of a port hold stage, 236 hold buffers on the paths from the input ports into the slices, on which flat timing across the hierarchy, our own check, passes at SS and FF, and `signoff run signoff/epm_top.toml` on that final database ends `SIGNOFF PASS epm_top` again (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). The top's placed cells are over their ceiling (below).
 
