@@ -10,7 +10,7 @@ Cause
 Sign-off timed that database with the slices' views and passed hold at FF by 7.3 ps, but flat timing (``make flat-timing``, every slice copy's own netlist and parasitics) missed hold at 105 endpoints at FF (-9.6 ps, TNS -249.5 ps) and 4 at SS (-3.2 ps).
 Every miss was a path from an input port into a slice, and each read 17.4 to 21.2 ps less hold flat than in the views' timing.
 The ports' budgets count from the mean clock arrival at the registers, and in the views' timing that mean takes in the strip's registers alone, while flat timing takes in every slice register too (slices 4 to 7 arrive about 14 ps before the strip's mean at FF).
-The slices' views themselves are each written in a session of their own corner, from an SDC with no driving cell on the clock port, so they hide no clock-to-output delay.
+The slices' views themselves are each written in a session of their own corner, from an SDC with no driving cell on the clock port, so each view carries its own corner's clock-to-output delays.
 
 Fix
 ---
