@@ -43,7 +43,8 @@ At the slice's own ports (``epm_slice`` alone), ``core_rst_n`` is already synchr
 
 A reset of one domain alone leaves the other running.
 
-* ``core_rst_n`` alone clears every table, the in-flight table, the free list, the event queue, the LAG masks, the counters and every credit.
+* ``core_rst_n`` alone returns every core-side register to its reset value (``CONTROL`` reads 1, the sweeps stop) and clears every table, the in-flight table, the free list, the event queue, the LAG masks, the counters and every credit.
+  Results due at the first two ``core_clk`` edges after it falls may still leave, and the requests behind them are lost.
   AHB transfers to any register other than ``ID`` and ``STATUS`` are answered with ERROR while the core side is in reset.
   A core reset in the middle of an AHB transfer ends that transfer with ERROR.
 * ``fabric_rst_n`` alone resets the AHB slave and its side of the crossing.
@@ -53,7 +54,7 @@ A reset of one domain alone leaves the other running.
 
 After ``core_rst_n`` is released, each slice writes zero to every word of its macros (256 cycles).
 Lookups and bindings in that time are accepted, answer a miss, and start no learning.
-The slice then gives the top ``PENDING_DEPTH`` credits of each kind, and the top sends it nothing before that.
+The slice then gives the top ``PENDING_DEPTH`` (8) credits of each kind, and the top sends it nothing before that.
 
 Top ports
 ---------
@@ -454,14 +455,14 @@ The two kinds are independent.
      - ingress
      - tag
      - key in 28:0, VP in 40:29
-     - if the key is held: none; else a free slot of the emptier bucket (bank 0 on a tie) takes the entry, its age set to fresh
+     - if the key is held: none; else the lowest free slot of the emptier bucket (bank 0 on a tie) takes the entry, its age set to fresh
      - ``PRESENT`` with the held VP, ``DONE`` with the VP, or ``FAILED`` when both buckets are full
    * - 2
      - ``DELETE``
      - ingress
      - tag
      - key in 28:0
-     - invalidates the entry and sets its age to free
+     - clears the entry to 0 and sets its age to free
      - ``DONE`` with the VP, or ``ABSENT``
    * - 3
      - ``DELETE_IF_IDLE``
@@ -487,7 +488,7 @@ The two kinds are independent.
    * - 6
      - ``READ_AGE``
      - ingress
-     - bits 5:0 word, bit 6 half
+     - bits 5:0 word, bit 6 half (0 for bits 31:0, 1 for bits 63:32)
      - none
      - none
      - read data: bits 31:0 hold the word's half
@@ -592,7 +593,8 @@ The sweep reads one age word each interval, starting at word 0 after reset and w
 It moves every valid slot from fresh to old and from old to expiring, and leaves expiring slots expiring.
 It writes back only the slots whose age was not written by anything else since its read.
 Each slot that is expiring after the step is reported to the top with an ``EXPIRING`` message, which carries its key and VP.
-The sweep reads the next word only after the reports of the current word have been sent and the interval has passed since its last read.
+The sweep reads the next word only after the reports of the current word have been sent and the interval that was set at its last read has passed since that read.
+A new interval therefore counts from the next read, and ``SET_SWEEP`` that starts a stopped sweep makes it read at once, or when that interval ends if it is still running.
 The sweep never changes an ingress entry.
 
 Top behaviour
@@ -603,8 +605,9 @@ Learning
 
 The top keeps a learn buffer of ``LEARN_CREDITS`` requests for each slice, and takes requests from the eight buffers in round-robin order.
 A taken request returns a ``crd_lrn`` pulse to its slice, and so does a request removed by an answer.
-The request is dropped and counted when learning is disabled (``CONTROL.learn_enable`` low), when its key is in the in-flight table, or, with an ``WRONG_LAG`` event, when its slice is not in the LAG mask of the key's LAG.
-Otherwise, once the in-flight table has a free entry, the key enters it and these steps follow.
+The request is dropped without a count when learning is disabled (``CONTROL.learn_enable`` low).
+Otherwise it is dropped and counted when its key is in the in-flight table, or, with a ``WRONG_LAG`` event, when its slice is not in the LAG mask of the key's LAG, the first that applies deciding.
+A request that is not dropped enters the in-flight table, which holds ``INFLIGHT_ENTRIES`` (8) keys, once it has a free entry, and these steps follow.
 
 #. ``QUERY`` to every slice of the LAG mask.
 #. If some slice answers ``FOUND``, its VP is used (the lowest slice's), and step 3 is left out.
@@ -673,7 +676,7 @@ A request that is still waiting when a core reset ends is answered with ERROR an
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``ready`` (every slice has granted all its credits), bit 1 ``command_busy``, bit 2 event queue not empty, bit 3 free list empty, bit 4 free list full, bit 5 ``core_in_reset``
+     - bit 0 ``ready``, bit 1 ``command_busy``, bit 2 event queue not empty, bit 3 free list empty, bit 4 free list full, bit 5 ``core_in_reset``. ``ready`` is set once every slice has granted its ``PENDING_DEPTH`` credits of each kind after the table clear, and stays set until the next core reset. While the core side is in reset, ``STATUS`` reads 0x28 (free list empty and ``core_in_reset``).
    * - 0x00C
      - ``FREE_PUSH``
      - WO
@@ -705,11 +708,11 @@ A request that is still waiting when a core reset ends is answered with ERROR an
    * - 0x028
      - ``COMMAND_ARG0``
      - RW
-     - key, address or entry, as ``bc_data`` or ``bc_addr`` needs
+     - bits 31:0 key, address or entry, as ``bc_data`` or ``bc_addr`` needs
    * - 0x02C
      - ``COMMAND_ARG1``
      - RW
-     - VP, address or value
+     - bits 15:0 VP, address or value; bits 31:16 read 0
    * - 0x030
      - ``COMMAND_STATUS``
      - RO
@@ -766,7 +769,7 @@ Software writes the arguments, then ``COMMAND``, and polls ``COMMAND_STATUS`` un
      - Outcome
    * - ``INSTALL`` (1)
      - key in ARG0, VP in ARG1; the mask is the key's LAG mask
-     - through the in-flight table: key busy when in flight; else installs in every slice of the LAG mask; on a ``FAILED`` answer deletes where it went in and ends failed; no event
+     - through the in-flight table: key busy when in flight; else installs in every slice of the LAG mask; on a ``FAILED`` answer deletes where it went in and ends failed, and ends done otherwise, also with an empty mask or a ``PRESENT`` answer, where the slice keeps its own VP; no event
    * - ``DELETE`` (2)
      - key in ARG0
      - through the in-flight table: key busy when in flight; else deletes in every slice of the LAG mask; absent when no slice held it
@@ -808,6 +811,7 @@ Events
      - ``WRONG_LAG``
      - key, requesting slice
 
+Fields that an event does not list read 0.
 An event that finds the queue full is lost and counted.
 
 Requests that meet
@@ -825,7 +829,7 @@ Requests that meet
    * - two slices missing one key at once
      - the top takes the first request in round-robin order; the other is dropped as in flight or removed by the answer; one VP, one ``LEARNED`` event
    * - two misses of one key in one slice
-     - one learn request, by the learn queue's duplicate check
+     - the learn queue drops the second while the first is queued or in the output register, or while an install of the key is pending; a later one reaches the top and is dropped as in flight or removed by the answer; one VP, one ``LEARNED`` event
    * - a hit and an expiring report of the same copy
      - the order is free; the top's query sees the hit's fresh age and sets the other copies back to old
    * - a key already held in part of its LAG, missing in another slice

@@ -384,7 +384,7 @@ A pipe port gets the top's budget plus 50 ps for the top's port buffer and up to
 
 The minimum delay of every slice port is -30 ps, which covers the clock offset either way, except for the inputs from the top.
 These leave a register in the strip (at least 35 ps from clock to output at FF) and pass at least one repeater, so their minimum is +10 ps.
-That holds in the shift and capture modes as well, since the strip's registers launch these inputs on the same tree there, except for ``core_rst_n``: with ``scan_mode`` high the top takes it from its own port around the synchronizer, so in those two modes it keeps the minimum of -30 ps.
+That holds in the shift and capture modes as well, since the strip's registers launch these inputs on the same tree there, except for ``core_rst_n``, which the top takes from its own port around the synchronizer when ``scan_mode`` is high, and whose minimum in those two modes is given in section "Reset and test".
 The first whole sign-off of the slice held shift mode to -30 ps on all these inputs and missed hold there by 27.1 ps at FF (run record "Slice to GDS and its first whole sign-off run").
 The first routed slice missed hold on these inputs by up to 84 ps with a minimum of -30 ps and a maximum of 850 ps, because the hold delay did not fit in the 120 ps that the slice then kept (run record "Slice clock tree and routing").
 
@@ -496,7 +496,7 @@ No testbench checks that protocol, since the bench and the scan flush hold ``sca
 With ``scan_mode`` high, ``core_rst_n`` reaches the top's core registers and every slice's ``core_rst_n`` pin from the port, around its synchronizer.
 The tester drives it against ``core_clk`` in shift, at most 40% of the shift period after the edge like every test input, and holds it high through each at-speed capture.
 The top's constraints time it so in shift, with its hold check into the slices' pins, and hold it at 1 by case analysis in capture; in functional mode it stays an asynchronous input with a bound on its wire.
-The slice's constraints give its ``core_rst_n`` pin the minimum of the slice's port table in the test modes, 0 in shift and 10 ps in capture, and the top's hold check through the slice's timing views makes good on the shift figure.
+The slice's constraints give its ``core_rst_n`` pin a minimum delay of 0 in shift and 10 ps in capture, and the top's hold check through the slice's timing views makes good on the shift figure.
 The top's flow times the port for hold as in shift, so that hold repair reaches the slice pins, and keeps the functional bound in place of its setup check.
 
 Wrappers

@@ -40,7 +40,9 @@ foreach copy $copies {
   read_spef -path $copy $slice_spef
 }
 
-# functional constraints of the top, clocks propagated through both levels
+# the top's constraints, clocks propagated through both levels
+# make flat-timing sets no SIGNOFF_MODE, so the SDC takes its flow mode: the functional clock
+# periods, with scan_mode and scan_en left free and untimed from their ports.
 set ::clock_tree_built 1
 read_sdc constraints/epm_top.sdc
 set_propagated_clock [all_clocks]

@@ -7,10 +7,10 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 
 ![routed slice](runs/slice_final.png)
 
-The picture is the signed-off slice with its fill, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
-The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the signed-off top after its port hold stage), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the signed-off slice, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
+The picture is the slice with its fill, as `signoff run` passed it, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
+The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Signed off at both levels.** The slice: `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` (`runs/slice_signoff_3.rst`, commit d9a6e8f), and again on the slice rebuilt from an empty build folder with the same figures (`runs/clean_build.rst`, commit f8a6e72, and `runs/clean_build_2.rst`, commit aed7c39). The top, rebuilt on the signed-off slice (`runs/top_route_stages.rst`) and taken through a clock balance on its extracted wires and two route ECOs (`runs/top_clock_eco.rst`, final stage of the flow of commit 0689c97 on the design of commit aed7c39): `signoff run signoff/epm_top.toml` on its final database ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`, pending list empty from commit d5213d0). The final stage now takes the database of a port hold stage, 236 hold buffers on the paths from the input ports into the slices, on which flat timing across the hierarchy, our own check, passes at SS and FF, and `signoff run signoff/epm_top.toml` on that final database ends `SIGNOFF PASS epm_top` again (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). The top's placed cells are over their ceiling (below).
+**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst` and `runs/clean_build_2.rst`), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000, the one row of `signoff/pending`.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -35,6 +35,8 @@ Each figure names the run record in `runs/` that made it, or the sign-off run, w
 | mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
 | DRC, LVS | the kit's decks | slice passes both (sign-off); top passes both (sign-off: no DRC marker in the 520 of 2,600 windows that the deck ran, 258 rules; LVS by trace, 0 shorts and 0 opens) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
 
+The setup, hold, clock offset and static IR drop figures are estimates, since they rest on a typical-only SRAM model (the macros' timing views, and for IR their estimated power).
+
 ## Status
 
 Closed:
@@ -42,24 +44,24 @@ Closed:
 - the whole RTL of both levels at full size: 8 slices of 7 macros, 56 macros in all
 - the bench: twelve runs from the specification at the top and one at the slice's own ports, with the throughput and latency figures
 - bench, coverage and mutants at both levels
-- the slice from RTL to GDS on its derived outline, signed off: `SIGNOFF PASS epm_slice` with every group passing, its figures in `runs/signoff.csv` (`runs/slice_signoff_3.rst`); the scan flush of the final database of `slice_signoff_2` passed (12 chains)
+- the slice from RTL to GDS on its derived outline: `SIGNOFF PASS epm_slice` with every group passing, its figures in `runs/signoff.csv` (`runs/slice_signoff_3.rst`); the scan flush of the final database of `slice_signoff_2` passed (12 chains)
 - the slice rebuilt by `make signoff` from an empty build folder on another machine: every stage repeated its figures exactly (29,738 cells, 256,495 um of wire, setup +11.0 ps, hold +4.5 ps), and its sign-off ended `SIGNOFF PASS epm_slice` again (`runs/clean_build.rst`); a second rebuild on another new machine repeated them once more and passed again (`runs/clean_build_2.rst`)
 - the slice's hand-off views from its final database (`make handoff-slice`): GDS, abstract, pin order, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode (`runs/clean_build_2.rst`)
 - the top's hops: spread over the slice's height and counted on all of M6 by the global router, they stay on M6, and the top's global route ends with no overflow, setup +9.2 ps at SS and hold +2.4 ps at FF after repair, and every slice's registers within -5.9 to +18.1 ps of the strip's mean clock arrival at SS and FF (`runs/top_signoff.rst`)
 - the top from placement to GDS: detailed routing in 20 passes down to 3 violations, the final database with every supply pin connected, its GDS with the routed slice inside, and a whole sign-off run on it (`runs/top_signoff.rst`), in which lvs, clocks, sdc, exceptions, constrained, crossings, equiv, gatesim, rtl, placement, grid, macros, power, parasitics, corners and the function groups pass
 - flat timing of the routed top with each slice copy's own netlist and parasitics at SS and FF (`make flat-timing`), its failing cases seen to fail (`make flat-timing-fails`), and the scan flush of the routed top (117 chains)
 - RTL freeze, at commit 3aa6744
-- the top rebuilt on the signed-off slice to GDS (`runs/top_route_stages.rst`): its route in two stages, the second being the timing ECO on the first stage's database (247 hold buffers and the net that had stopped the router routed again) and the router's INCR pass in a session of its own; in its whole sign-off run, slack passes in every mode and corner (setup +26.1 ps at SS, hold +6.0 ps at FF) and electrical passes, where `top_signoff` had missed both, and the scan flush of its final databases passes (117 chains)
+- the top rebuilt to GDS on the slice that `signoff run` passed (`runs/top_route_stages.rst`): its route in two stages, the second being the timing ECO on the first stage's database (247 hold buffers and the net that had stopped the router routed again) and the router's INCR pass in a session of its own; in its whole sign-off run, slack passes in every mode and corner (setup +26.1 ps at SS, hold +6.0 ps at FF) and electrical passes, where `top_signoff` had missed both, and the scan flush of its final databases passes (117 chains)
 - the clock balance of the routed top on its extracted wires (`runs/top_clock_eco.rst`): the slices' insertion taken as their registers' mean, 27 delay buffers, and flat timing with every slice within the 30 ps budget at SS and FF (-16.1 to +25.2 ps), where slices 4 to 7 had been 57 to 61 ps early; the ECO stage's route took the router from 980 violations to 2 in one session, and the scan flush of its final databases passes (117 chains)
 - the top's hand-off views from its final database (`make handoff-top`, rebuilt on the port hold stage's database of `runs/top_port_hold.rst`): GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF each in a session of its own, and one SDC a mode
 - the top's first whole sign-off run on its final database (`runs/top_signoff_final.rst`): 27 groups pass, among them lvs, drc (no marker in its 520 windows), ir (0.62% and 0.64%), slack (setup +26.3 ps at SS, hold +7.3 ps at FF in every mode), clocks and electrical, and routing, drc and record fail only on pending rows that had nothing left under them; the run recorded the top's row of `runs/signoff.csv`
-- the top signed off: the second whole run on the same database, with the pending list empty, ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`)
+- the top's second whole sign-off run on the same database, with the pending list empty, ends `SIGNOFF PASS epm_top` (`runs/top_signoff_final.rst`)
 - the port hold stage (`runs/top_port_hold.rst`): the timing ECO with a hold margin on the paths from the input ports into the slices, 236 hold buffers routed to no violation in one session; flat timing of the final database passes hold at SS (+9.6 ps) and FF (+1.5 ps), where it had missed by 3.2 and 9.6 ps at 109 endpoints, the scan flush passes (117 chains), and a whole sign-off run on it ends `SIGNOFF PASS epm_top` (setup +27.2 ps at SS, hold +11.0 ps at FF)
 - a bench test at each level for the expiring-report counter past 65,536 and its reset, which catches the two mutants that had survived on that counter (`runs/top_port_hold.rst`)
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
-Open (`signoff/pending` is empty; each open item is below):
+Open (`signoff/pending` lists the top's cell count; each open item is below):
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
