@@ -127,44 +127,51 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_output
 # Both resets are asynchronous at the ports in functional mode. Their assertion clears the
 # synchronizers at once and their release is retimed in each domain, so only a bound on the wire
 # to the synchronizers and reset bypass is kept, and no hold check.
-# With scan_mode high, core_rst_n goes around its synchronizer to the strip's core registers and
-# to every slice's core_rst_n pin. In shift the tester drives it against core_clk like the other
-# test inputs, so there it is a clocked input at 40% of the period with its hold check; the
-# slice's constraints count on that, giving its core_rst_n pin the minimum of their port table
-# (0 in shift), which the slice's timing views turn into the hold requirement checked here.
-# During at-speed capture the tester holds it high, since a reset pulse between capture edges is
-# no part of the test protocol (specification, section "Reset and test").
-# The flow's mode gives it the shift mode's hold check alone, so that hold repair reaches the slice
-# pins. It times no setup from it: with a late arrival at the mean clock the repeated wire to the
-# far slices reads 740 ps short at 1 ns, a case that no sign-off mode has (shift runs at 10 ns,
-# capture holds the input), and the timer set the same reference on a late arrival given without
-# one; the functional bound covers only the few micrometres from the port to the synchronizer.
+# With scan_mode high, each reset goes around its synchronizer: core_rst_n to the strip's core
+# registers and to every slice's core_rst_n pin, fabric_rst_n to the AHB slave's registers, where
+# each is a synchronous reset that feeds the registers' D logic like a data input. In shift the
+# tester drives each against its own clock like the other test inputs, so there each is a clocked
+# input at 40% of the period with its hold check; the slice's constraints count on that for
+# core_rst_n, giving its core_rst_n pin the minimum of their port table (0 in shift), which the
+# slice's timing views turn into the hold requirement checked here. During at-speed capture the
+# tester holds both high, since a reset pulse between capture edges is no part of the test
+# protocol (specification, section "Reset and test").
+# The flow's mode gives core_rst_n the shift mode's hold check alone, so that hold repair reaches
+# the slice pins. It times no setup from it: with a late arrival at the mean clock the repeated wire
+# to the far slices reads 740 ps short at 1 ns, a case that no sign-off mode has (shift runs at
+# 10 ns, capture holds the input), and the timer set the same reference on a late arrival given
+# without one; the functional bound covers only the few micrometres from the port to the
+# synchronizer. fabric_rst_n, whose registers sit in the strip, gets the shift mode's clocked input
+# in the flow's mode, at the flow's period.
 switch $mode {
-  shift {
-    set reset_inputs [get_ports fabric_rst_n]
-    set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
+  shift - flow {
+    set reset_inputs {}
+    set_input_delay {*}$fabric_outside -max [expr {0.4 * $fabric_period}] [get_ports fabric_rst_n]
+    set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+    if {$mode eq "shift"} {
+      set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
+    }
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
   }
   capture {
-    set reset_inputs [get_ports fabric_rst_n]
-    # core reset held inactive through capture
-    set_case_analysis 1 [get_ports core_rst_n]
-  }
-  flow {
-    set reset_inputs [get_ports fabric_rst_n]
-    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set reset_inputs {}
+    # both resets held inactive through capture
+    set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
   }
   default {
     set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
   }
 }
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+if {[llength $reset_inputs] > 0} {
+  set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+  set_false_path -hold -from $reset_inputs
+}
 
 # core_clk to fabric_clk
 # The acknowledge and the core reset indication enter the fabric domain through two-flop
-# synchronizers, and the read data is held stable while the acknowledge crosses, so the crossing
-# is bounded to one core period rather than timed as a synchronous path.
+# synchronizers, and the answer (read data and error) is held from the acknowledge's rise until
+# the request falls, through a core reset too, so the fabric side takes it only while it is
+# stable; the crossing is bounded to one core period rather than timed as a synchronous path.
 set core_registers [all_registers -clock core_clk]
 set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks fabric_clk]
 set_false_path -hold -from $core_registers -to [get_clocks fabric_clk]

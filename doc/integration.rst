@@ -51,6 +51,7 @@ Test
 ----
 
 ``scan_mode`` high bypasses both reset synchronizers and opens every clock gate, and ``scan_en`` selects shift.
+With ``scan_mode`` high each reset reaches its own domain's registers from the port: the tester drives ``core_rst_n`` against ``core_clk`` and ``fabric_rst_n`` against ``fabric_clk`` in shift, at most 40% of the shift period after the edge like every test input, and holds both high through each at-speed capture.
 Chains hold at most 400 flip-flops and never mix the two clocks.
 The top's own core chains come first on ``scan_in`` and ``scan_out``, then its fabric chain, then the chains of each slice in slice order.
 The scan flip-flops have only an inverted output, so each chain inverts the shifted data once for each flip-flop.

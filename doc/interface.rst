@@ -45,8 +45,10 @@ A reset of one domain alone leaves the other running.
 
 * ``core_rst_n`` alone returns every core-side register to its reset value (``CONTROL`` reads 1, the sweeps stop) and clears every table, the in-flight table, the free list, the event queue, the LAG masks, the counters and every credit.
   Results due at the first two ``core_clk`` edges after it falls may still leave, and the requests behind them are lost.
-  AHB transfers to any register other than ``ID`` and ``STATUS`` are answered with ERROR while the core side is in reset.
-  A core reset in the middle of an AHB transfer ends that transfer with ERROR.
+  An AHB transfer that meets a core reset is either carried out and answered OKAY with its own result, or answered ERROR with no effect.
+  One whose address phase is taken before the 4th rising edge of ``fabric_clk`` after ``core_rst_n`` falls may still be carried out, before the reset reaches the crossing or, after a reset that has ended by then, after the crossing's release.
+  From that edge until the release latency of the table, every transfer to a register other than ``ID`` and ``STATUS`` is answered ERROR and has no effect, when ``core_rst_n`` stays low for at least one ``fabric_clk`` period.
+  A shorter reset may pass unseen by the fabric side, and transfers after it are then carried out from the crossing's release, or answered ERROR with no effect where their request reaches the crossing in reset.
 * ``fabric_rst_n`` alone resets the AHB slave and its side of the crossing.
   A transfer that was in progress is abandoned.
   If its request had already reached the core side, a write may have taken effect and a read of ``EVENT_POP`` may have popped an event.
@@ -656,7 +658,7 @@ Any other size, an unaligned or unmapped address, a write to a read-only registe
 ``ID``, and ``STATUS`` while the core side is in reset, are answered on the fabric side with no wait states.
 Every other access inserts wait states while it crosses to the core side.
 A read of a write-only register returns 0 with OKAY.
-A request that is still waiting when a core reset ends is answered with ERROR and never carried out.
+Once a transfer's request has been raised, the core side alone decides it: a request that reaches the crossing in reset is answered ERROR and never carried out, and any other is carried out and answered with its own result.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -842,8 +844,8 @@ Requests that meet
      - carried out in order; the later one stays
    * - a software read and a pending update of the same word
      - the read is carried out after every older operation of its kind, and sees them
-   * - an AHB transfer while the core side is in reset
-     - ERROR, no effect
+   * - an AHB transfer and a core reset
+     - carried out and OKAY with its own result, or ERROR with no effect; section "Clocks and resets" gives which transfers may still be carried out
    * - a fabric reset during an AHB transfer
      - the transfer is abandoned; a write that had reached the core side may have taken effect
    * - ``FREE_PUSH`` and a learn taking a VP in one cycle

@@ -349,7 +349,7 @@ Timing
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV, early and late, on cells and nets, 10% on the macros, whose views are typical only, and 30 ps of uncertainty on ``core_clk`` and 100 ps on ``fabric_clk``.
 Hold is timed at SS and FF with 10 ps of uncertainty.
-Crossings between the clocks and from the reset inputs are bounded by ``set_max_delay`` of 1.0 ns without clock latency, and have no hold check.
+Crossings between the clocks, and the reset inputs in functional mode, are bounded by ``set_max_delay`` of 1.0 ns without clock latency, and have no hold check.
 
 The slice's port budgets follow from the top's.
 A pipe port gets the top's budget plus 50 ps for the top's port buffer and up to 10 um of wire, and 30 ps for the clock offset allowed between a slice's registers and the strip.
@@ -498,6 +498,10 @@ The tester drives it against ``core_clk`` in shift, at most 40% of the shift per
 The top's constraints time it so in shift, with its hold check into the slices' pins, and hold it at 1 by case analysis in capture; in functional mode it stays an asynchronous input with a bound on its wire.
 The slice's constraints give its ``core_rst_n`` pin a minimum delay of 0 in shift and 10 ps in capture, and the top's hold check through the slice's timing views makes good on the shift figure.
 The top's flow times the port for hold as in shift, so that hold repair reaches the slice pins, and keeps the functional bound in place of its setup check.
+
+With ``scan_mode`` high, ``fabric_rst_n`` reaches the AHB slave's registers from the port, around its synchronizer, as their synchronous reset.
+The tester drives it against ``fabric_clk`` in shift, at most 40% of the shift period after the edge, and holds it high through each at-speed capture.
+The top's constraints time it so in shift and in the flow's mode, with its hold check, and hold it at 1 by case analysis in capture; in functional mode it stays an asynchronous input with a bound on its wire.
 
 Wrappers
 ~~~~~~~~

@@ -1,7 +1,8 @@
 // AHB-Lite slave on fabric_clk and the fabric side of the crossing. Refused transfers get the
 // two-cycle ERROR response at once, ID (and STATUS while the core side is in reset) is answered
 // here, and every other transfer crosses to the core side by a four-phase request and acknowledge,
-// with hreadyout low until the acknowledge has come back.
+// with hreadyout low until the acknowledge has come back. Once the request is raised, the core
+// side alone decides the transfer, and its held answer, OKAY or ERROR, is the transfer's answer.
 module epm_ahb_slave
   import epm_top_pkg::*;
 (
@@ -134,7 +135,7 @@ module epm_ahb_slave
         end
 
         STATE_PENDING: begin
-          if (!core_ready || (acknowledge_synced && error_held)) begin
+          if (acknowledge_synced && error_held) begin
             state <= STATE_ERROR_FIRST;
             request <= 1'b0;
             ahb_hresp <= 1'b1;

@@ -1,7 +1,8 @@
-// Core side of the AHB crossing. A request seen high starts one access from core registers, the
-// answer is held in rdata_held and error_held, and acknowledge stays high until the request is seen
-// low again. A request that is still high when the core reset ends was made before the reset, so
-// it is answered with an error and never carried out.
+// Core side of the AHB crossing. A request seen high gets one answer, held in rdata_held and
+// error_held, and acknowledge stays high until the request is seen low again. This side alone
+// decides each request: out of reset it carries the access out and answers with its result; while
+// the crossing is in reset it answers ERROR and carries nothing out. An answer that is being taken
+// stays held through a core reset until the request falls, since the fabric side may still take it.
 module epm_cross_core (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +24,6 @@ module epm_cross_core (
 );
 
   typedef enum logic [1:0] {
-    STATE_STALE,
     STATE_IDLE,
     STATE_ACCESS,
     STATE_HOLD
@@ -31,7 +31,7 @@ module epm_cross_core (
 
   state_t state;
 
-  // The synchronizer has no reset, so that it shows the request as soon as the core reset ends.
+  // The synchronizer has no reset, so that the crossing sees a request while it is in reset too.
   logic request_synced;
 
   epm_sync u_request_sync (
@@ -43,19 +43,19 @@ module epm_cross_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= STATE_STALE;
-      acknowledge <= 1'b0;
+      // In reset a request is answered ERROR at once, and a held answer stays until its request falls.
+      if (!(state == STATE_HOLD && request_synced)) begin
+        if (request_synced) begin
+          state <= STATE_HOLD;
+        end else begin
+          state <= STATE_IDLE;
+        end
+        acknowledge <= request_synced;
+        rdata_held <= '0;
+        error_held <= 1'b1;
+      end
     end else begin
       case (state)
-        STATE_STALE: begin
-          if (request_synced) begin
-            state <= STATE_HOLD;
-            acknowledge <= 1'b1;
-          end else begin
-            state <= STATE_IDLE;
-          end
-        end
-
         STATE_IDLE: begin
           if (request_synced) begin
             state <= STATE_ACCESS;
@@ -65,6 +65,8 @@ module epm_cross_core (
         STATE_ACCESS: begin
           state <= STATE_HOLD;
           acknowledge <= 1'b1;
+          rdata_held <= access_rdata;
+          error_held <= access_error;
         end
 
         default: begin
@@ -88,15 +90,10 @@ module epm_cross_core (
 
   assign access_valid = state == STATE_ACCESS;
 
-  // answer held while acknowledge is high
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_held <= '0;
-      error_held <= 1'b1;
-    end else if (state == STATE_ACCESS) begin
-      rdata_held <= access_rdata;
-      error_held <= access_error;
-    end
-  end
+  // The answer does not change from the acknowledge's rise until the fabric side has taken it, which
+  // it does at the edge where it lowers the request.
+  answer_held : assert property (@(posedge clk)
+      !$past(acknowledge && request) || (rdata_held == $past(rdata_held) && error_held == $past(error_held)))
+    else $error("epm_cross_core: the held answer changed while the fabric side could still take it");
 
 endmodule

@@ -48,7 +48,7 @@ reason = "asynchronous reset pins, each released through epm_reset_sync in its o
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode scan_mode bypasses the reset synchronizers and the tester drives the resets"
+reason = "in test mode scan_mode bypasses the reset synchronizers; the tester drives each reset against its own clock in shift and holds both high in capture"
 
 # The upstream message type's top bit is tied low in the slice, since the four types are 0 to 3,
 # so the slice's timing model has no arc to it and the top reads it as an untimed input.
@@ -77,13 +77,13 @@ reason = "four-phase acknowledge from the core domain, two-flop synchronizer in 
 [[crossing]]
 scheme = "qualified"
 from = ["rdata_held", "error_held"]
-reason = "held by the core side while the acknowledge is high, and taken when the synchronized acknowledge rises"
+reason = "held by the core side from the acknowledge's rise until the request falls, through a core reset too (epm_cross_core keeps a held answer in reset), and taken when the synchronized acknowledge rises"
 
 # core state seen by the fabric side
 [[crossing]]
 scheme = "synchroniser"
 from = ["cross_rst_n"]
-reason = "the crossing unit's core reset, for STATUS and the ERROR answers, two-flop synchronizer in the fabric domain"
+reason = "the crossing unit's core reset, for STATUS and the ERROR answers given before a request is raised, two-flop synchronizer in the fabric domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1106,6 +1106,16 @@ module epm_tb;
     results_ignored_until = cycle;
   endtask
 
+  // core_rst_n low for exactly length rising edges, called at a rising edge
+  task automatic pulse_core_reset(input int length);
+    assert_core_reset();
+    repeat (length) @(posedge core_clk);
+    #(0.3 * core_period);
+    core_rst_n = 1'b1;
+    accept_from = cycle + 4;
+    results_ignored_until = cycle;
+  endtask
+
   task automatic standard_configuration();
     for (int slice = 0; slice < SLICES; slice++) set_lag_mask(slice + 1, 8'h01 << slice);
     set_lag_mask(10, 8'h03);
@@ -1999,6 +2009,7 @@ module epm_tb;
     expect_register(REG_FREE_COUNT, 32'h0, "FREE_COUNT after the core reset");
     expect_register(REG_EVENT_COUNT, 32'h0, "EVENT_COUNT after the core reset");
     expect_register(REG_LAG_MASK + 16'd48, 32'h0, "LAG_MASK 12 after the core reset");
+    short_core_resets();
 
     // then normal operation
     standard_configuration();
@@ -2014,6 +2025,203 @@ module epm_tb;
     end
     wait_cycles(300);
     finish_test();
+  endtask
+
+  // Short core resets at every phase of an AHB write, and of a read, of a core register. A write
+  // answered ERROR must have no effect. One answered OKAY was carried out either before the reset,
+  // which then cleared it, or after the reset. Offsets count core cycles from the address phase to
+  // the reset's fall, from where the reset ends 8 cycles before the address phase to well after the
+  // transfer. The writes take turns over four registers whose effect can be read back, and the
+  // reads over two that hold a nonzero value.
+  task automatic short_core_resets();
+    localparam int LONGEST = 10;
+    localparam int EARLIEST_RELEASE = -8;
+    localparam int LATEST = 24;
+    localparam int READ_LENGTHS [3] = '{1, 4, 10};
+    localparam int READ_LATEST = 20;
+    localparam int LAG = 100;
+    localparam logic [15:0] LAG_ADDRESS = REG_LAG_MASK + 16'(4 * LAG);
+    localparam logic [11:0] PUSHED_VP = 12'hF00;
+    int writes;
+    int write_errors;
+    int kept;
+    int reads;
+    int read_errors;
+    logic [15:0] address;
+    logic [15:0] shown_at;
+    logic [31:0] data;
+    logic [31:0] reset_value;
+    logic [31:0] effect;
+    logic [31:0] value;
+    bit error;
+    writes = 0;
+    write_errors = 0;
+    kept = 0;
+    reads = 0;
+    read_errors = 0;
+
+    // about 70 cycles a trial
+    watchdog_limit += 200 * (LATEST - EARLIEST_RELEASE + LONGEST + 1) * LONGEST;
+    watchdog_limit += 200 * (READ_LATEST + 1) * $size(READ_LENGTHS);
+
+    // writes
+    for (int length = 1; length <= LONGEST; length++) begin
+      for (int offset = EARLIEST_RELEASE - length; offset <= LATEST; offset++) begin
+        case (writes % 4)
+          0: begin
+            address = REG_CONTROL;
+            data = 32'h0;
+            shown_at = REG_CONTROL;
+            reset_value = 32'h1;
+            effect = 32'h0;
+          end
+          1: begin
+            address = REG_COMMAND_ARG0;
+            data = 32'hC3A5_0000 | 32'(writes);
+            shown_at = REG_COMMAND_ARG0;
+            reset_value = 32'h0;
+            effect = data;
+          end
+          2: begin
+            address = LAG_ADDRESS;
+            data = {24'h0, 8'h80 | 8'(writes)};
+            shown_at = LAG_ADDRESS;
+            reset_value = 32'h0;
+            effect = data;
+          end
+          default: begin
+            address = REG_FREE_PUSH;
+            data = {20'h0, PUSHED_VP};
+            shown_at = REG_FREE_COUNT;
+            reset_value = 32'h0;
+            effect = 32'h1;
+          end
+        endcase
+        transfer_cut_by_core_reset(1, address, data, offset, length, value, error);
+        read_after_core_reset(shown_at, value);
+        if (trace) $display("core reset of %0d cycles at offset %0d: write of %0h to %0h error %0b, %0h reads %0h",
+                            length, offset, data, address, error, shown_at, value);
+        writes++;
+        if (error) write_errors++;
+        if (error && value !== reset_value)
+          fail($sformatf("write of %0h to %0h answered ERROR but carried out (%0h reads %0h), core reset of %0d cycles at offset %0d",
+                         data, address, shown_at, value, length, offset));
+        else if (value !== reset_value && value !== effect)
+          fail($sformatf("write of %0h to %0h: %0h reads %0h, expected %0h or %0h, core reset of %0d cycles at offset %0d",
+                         data, address, shown_at, value, reset_value, effect, length, offset));
+
+        // back to the reset value, the pushed VP kept in the model
+        if (value === effect && value !== reset_value) begin
+          kept++;
+          if (address == REG_FREE_PUSH) free_model.push_back(PUSHED_VP);
+          else reg_write(address, reset_value);
+        end
+      end
+    end
+
+    // reads around the acknowledge, LAG_MASK set again after each reset
+    foreach (READ_LENGTHS[index]) begin
+      for (int offset = 0; offset <= READ_LATEST; offset++) begin
+        if (reads % 2 == 0) begin
+          address = REG_CONTROL;
+          effect = 32'h1;
+          reset_value = 32'h1;
+        end else begin
+          address = LAG_ADDRESS;
+          effect = 32'h5A;
+          reset_value = 32'h0;
+          set_lag_mask(LAG, 8'h5A);
+        end
+        transfer_cut_by_core_reset(0, address, 32'h0, offset, READ_LENGTHS[index], data, error);
+        read_after_core_reset(address, value);
+        if (trace) $display("core reset of %0d cycles at offset %0d: read of %0h error %0b data %0h, then %0h",
+                            READ_LENGTHS[index], offset, address, error, data, value);
+        reads++;
+        if (error) read_errors++;
+        if (!error && data !== effect && data !== reset_value)
+          fail($sformatf("read of %0h answered OKAY with %0h, expected %0h or %0h, core reset of %0d cycles at offset %0d",
+                         address, data, effect, reset_value, READ_LENGTHS[index], offset));
+        if (value !== reset_value)
+          fail($sformatf("%0h reads %0h after the core reset, expected %0h", address, value, reset_value));
+      end
+    end
+
+    $display("core reset sweep: %0d writes, %0d answered ERROR, %0d OKAY (%0d carried out after the reset); %0d reads, %0d answered ERROR, %0d OKAY; %0d in the refused window",
+             writes, write_errors, writes - write_errors, kept, reads, read_errors, reads - read_errors, refused_window_trials);
+    if (write_errors == 0 || kept == 0 || writes - write_errors - kept == 0)
+      fail("bench: the core reset sweep missed an outcome of the writes");
+    if (refused_window_trials == 0) fail("bench: no transfer of the core reset sweep fell in the refused window");
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_CORE_IN_RESET]) fail("STATUS.core_in_reset reads 1 after the core reset sweep");
+    wait_ready();
+  endtask
+
+  // One AHB transfer with a core reset of length cycles that falls offset core cycles after its
+  // address phase, where offset 0 is the first core edge after it. For an offset below -2 the
+  // transfer starts one or two fabric cycles late, so that the reset can fall before it. Called
+  // at a falling edge of fabric_clk, and returns at one.
+  int refused_window_trials = 0;
+
+  task automatic transfer_cut_by_core_reset(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                            input int offset, input int length, output logic [31:0] read_data,
+                                            output bit error);
+    realtime address_time;
+    realtime fall_time;
+    realtime fourth_edge;
+    realtime refused_until;
+    int lead;
+    int measured;
+    lead = offset < -2 ? (1 - offset) / 4 : 0;
+    fork
+      begin
+        repeat (lead) @(negedge fabric_clk);
+        ahb_transfer(write, address, data, 3'd2, read_data, error);
+      end
+      begin
+        @(posedge fabric_clk iff (ahb_htrans == 2'b10));
+        address_time = $realtime;
+      end
+      begin
+        repeat (4 * lead + 3 + offset) @(posedge core_clk);
+        fall_time = $realtime;
+        pulse_core_reset(length);
+        // the crossing's release at the 3rd core edge after the rise, and the release latency
+        repeat (3) @(posedge core_clk);
+        repeat (4) @(posedge fabric_clk);
+        refused_until = $realtime;
+      end
+      begin
+        @(negedge core_rst_n);
+        repeat (4) @(posedge fabric_clk);
+        fourth_edge = $realtime;
+      end
+    join
+    @(negedge fabric_clk);
+    measured = int'($floor((fall_time - address_time) / core_period));
+    if (measured != offset) fail($sformatf("bench: core reset fell at offset %0d, %0d wanted", measured, offset));
+
+    // The interface: from the 4th fabric edge after the fall until the release latency, a reset of
+    // at least one fabric period refuses every transfer.
+    if (length * core_period >= fabric_period && address_time >= fourth_edge && address_time < refused_until)
+      refused_window_trials++;
+    if (length * core_period >= fabric_period && address_time >= fourth_edge && address_time < refused_until && !error)
+      fail($sformatf("%s of %0h answered OKAY with its address phase %0.2f ns after a core reset of %0d cycles fell, inside the refused window",
+                     write ? "write" : "read", address, address_time - fall_time - 0.3 * core_period, length));
+  endtask
+
+  task automatic read_after_core_reset(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    int polls;
+    polls = 0;
+    forever begin
+      ahb_transfer(0, address, 32'h0, 3'd2, data, error);
+      if (!error) break;
+      polls++;
+      if (polls > 40) begin
+        fail($sformatf("%0h still answers ERROR long after the core reset", address));
+        break;
+      end
+    end
   endtask
 
   // fabric reset alone in mid-traffic

@@ -6,8 +6,8 @@ foreach file [concat [dict get $cell_liberty SS] $macro_liberty] {
   read_liberty -lib $file
 }
 
-# the slice is hardened, so only its ports are read
-read_slang -I rtl --top epm_top --blackboxed-module epm_slice {*}$::env(RTL_FILES)
+# the slice is hardened, so only its ports are read; assertions are for simulation alone
+read_slang --ignore-assertions -I rtl --top epm_top --blackboxed-module epm_slice {*}$::env(RTL_FILES)
 hierarchy -check -top epm_top
 
 # Each unit's reset register is equal to the others, and Yosys would merge them back into the one
