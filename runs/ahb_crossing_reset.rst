@@ -1,0 +1,55 @@
+AHB crossing at a core reset (``ahb_crossing_reset``)
+=====================================================
+
+The AHB crossing (``epm_ahb_slave`` on ``fabric_clk``, ``epm_cross_core`` on ``core_clk``) was changed at commit 4aeadc2, and the top is to be laid out again on it.
+The runs below are bench runs of ``signoff run signoff/epm_top.toml --only design,bench`` (Verilator, 4 jobs), the four-state reset check, and the first stages of the rebuild, on a machine whose build folder started empty.
+
+The fault
+---------
+
+The ``core_reset`` run now holds a sweep of short core resets around single AHB transfers (``short_core_resets`` in ``tb/epm_tb.sv``): ``core_rst_n`` low for 1 to 10 core cycles, falling at every core-cycle offset from where the reset ends 8 cycles before the transfer's address phase to 24 cycles after it, which in the bench's fixed 4:1 clock ratio covers all four positions of the fall within a fabric period.
+385 writes take turns over ``CONTROL``, ``COMMAND_ARG0``, the ``LAG_MASK`` entry of LAG 100 and ``FREE_PUSH`` (read back through ``FREE_COUNT``), and 63 reads of ``CONTROL`` and that ``LAG_MASK`` entry sit in the acknowledge window (resets of 1, 4 and 10 cycles at offsets 0 to 20).
+Every transfer must be answered; a write answered ERROR must leave the register at its reset value; one answered OKAY must leave it at the written value or at the reset value (carried out before the reset, which then cleared it); and a transfer whose address phase falls from the 4th ``fabric_clk`` edge after the fall of a reset of at least one fabric period until the release latency must be answered ERROR.
+
+On the RTL before the change (a worktree of commit a58d367), the run failed at the bench's limit of five mismatches, the other eleven runs passing:
+
+.. code-block:: text
+
+   MISMATCH at 4132000 ps, cycle 4132, test core_reset: write of c3a50001 to 28 answered ERROR but carried out (28 reads c3a50001), core reset of 1 cycles at offset -8
+   MISMATCH at 4212000 ps, cycle 4212, test core_reset: write of 82 to 590 answered ERROR but carried out (590 reads 82), core reset of 1 cycles at offset -7
+   MISMATCH at 4288000 ps, cycle 4288, test core_reset: write of f00 to c answered ERROR but carried out (10 reads 1), core reset of 1 cycles at offset -6
+
+With no limit, 52 writes over all four registers were answered ERROR and carried out, in a band where the reset falls at or after offset -9 (-8 for a 1-cycle reset) and ends at or before +1; no other check fired.
+The fabric side had raised the request while its view of the core reset, three ``fabric_clk`` edges late, still read ready; the crossing's core side left reset before the request reached its synchronizer and took it as new, while the fabric side answered ERROR on its own view three fabric cycles later.
+
+The assertion ``answer_held`` (in ``epm_cross_core``: the held answer does not change from the acknowledge's rise until the request falls), added to that worktree's copy of the RTL alone, fired 104 times with no mismatch limit: 80 writes and 24 reads, at every reset length, at offsets 6 to 13, the acknowledge window, where the crossing's reset branch dropped the acknowledge, set ``error_held`` and cleared ``rdata_held`` while the fabric side could still take them.
+Verilator 5.046 checks concurrent assertions without ``--assert``, which signoff's bench build does not pass; the first firing stops the run.
+
+The change
+----------
+
+``epm_cross_core`` now decides every request that reaches it: in reset it acknowledges a request with ERROR and carries nothing out, and keeps a held answer until its request falls; out of reset it carries the access out and answers with its result.
+``epm_ahb_slave``, once it has raised a request, waits for the acknowledge and answers with the held answer; it still refuses a transfer at its address phase and before raising the request on its synchronized view of the crossing's reset, so the release latencies of the interface stay as they were.
+
+On the changed RTL the sweep passes: 385 writes, 130 answered ERROR, 255 OKAY, of which 65 were carried out after the reset; 63 reads, 16 answered ERROR and 47 OKAY; 21 transfers fell in the window that must be refused, and all were.
+The refusal check was seen to fail on an RTL without the refusal before the request (``STATE_LAUNCH`` never answering ERROR): ``write of 590 answered OKAY with its address phase 12.58 ns after a core reset of 5 cycles fell, inside the refused window``, at resets of 5 to 8 cycles.
+The twelve runs pass; the ``core_reset`` run grew from 0.76 s to about 3 s and the runs together took 53 to 58 s under the load of the slice's route (46 s before).
+
+The four-state reset check (``make xcheck``) passes on the changed RTL, compiled in Icarus without assertions, and its two failing cases (``make xcheck-fails``) still fail as they should.
+Synthesis reads the RTL with ``--ignore-assertions``.
+
+``fabric_rst_n`` is now a clocked input against ``fabric_clk`` in shift and in the flow's mode, held at 1 by case analysis in capture, and an asynchronous input bounded to 1 ns in func alone; the specification (section "Reset and test") and the integration notes give the tester's rule.
+
+Weaknesses of the sweep
+-----------------------
+
+* The bench's clocks keep one ratio and phase, and the reset always falls 0.3 of a core cycle after an edge: four positions of the fall within a fabric period are covered, and no synchronizer resolves late.
+* A write answered OKAY and carried out before the reset is cleared by it, so the sweep cannot tell that case from a write answered OKAY and dropped.
+* Each trial is one transfer with traffic off: back-to-back transfers, a request still waiting for the last acknowledge to fall, and ``EVENT_POP`` or ``COMMAND`` writes are not swept.
+* For resets of 1 and 2 cycles the band of the earlier fault begins one cycle inside the swept range.
+
+Rebuild
+-------
+
+The build folder of this machine started empty, so the slice was rebuilt from RTL by ``make route`` (8 threads): 29,738 cells at global route, as in ``clean_build_2``.
+The top's synthesis of the changed RTL gives 34,440 cells.

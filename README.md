@@ -10,13 +10,14 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the slice with its fill, as `signoff run` passed it, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst` and `runs/clean_build_2.rst`), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000, the one row of `signoff/pending`.
+**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst` and `runs/clean_build_2.rst`), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`); the top of the current RTL is not laid out yet, and `signoff/pending` says so too. The slice's RTL is unchanged.
 
-**RTL freeze:** the RTL (`rtl/`) is frozen at commit 3aa6744, the last commit that changed it; the runs since then call for no RTL change. A later RTL change names the report, review or failing test that calls for it in its commit.
+**RTL freeze:** the RTL (`rtl/`) is frozen at commit 4aeadc2, the last commit that changed it, for the AHB crossing at a core reset, whose failing test (the `core_reset` run's short-reset sweep) its message names. A later RTL change names the report, review or failing test that calls for it in its commit.
 
 ## Targets
 
 Each figure names the run record in `runs/` that made it, or the sign-off run, with the commit of the sources it was made from.
+The top's layout figures are of the RTL before commit 4aeadc2; the bench, coverage and mutant figures are of the current RTL and bench.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,6 +45,7 @@ Closed:
 - the whole RTL of both levels at full size: 8 slices of 7 macros, 56 macros in all
 - the bench: twelve runs from the specification at the top and one at the slice's own ports, with the throughput and latency figures
 - bench, coverage and mutants at both levels
+- the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`): the core side alone decides each raised request and keeps a held answer through its reset; the `core_reset` run's short-reset sweep and the `answer_held` assertion each fail on the earlier RTL and pass on the current one; `fabric_rst_n` is timed in shift and the flow's mode and held by case analysis in capture
 - the slice from RTL to GDS on its derived outline: `SIGNOFF PASS epm_slice` with every group passing, its figures in `runs/signoff.csv` (`runs/slice_signoff_3.rst`); the scan flush of the final database of `slice_signoff_2` passed (12 chains)
 - the slice rebuilt by `make signoff` from an empty build folder on another machine: every stage repeated its figures exactly (29,738 cells, 256,495 um of wire, setup +11.0 ps, hold +4.5 ps), and its sign-off ended `SIGNOFF PASS epm_slice` again (`runs/clean_build.rst`); a second rebuild on another new machine repeated them once more and passed again (`runs/clean_build_2.rst`)
 - the slice's hand-off views from its final database (`make handoff-slice`): GDS, abstract, pin order, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode (`runs/clean_build_2.rst`)
@@ -61,7 +63,8 @@ Closed:
 - the specification's derivation of the slice outline (52% routed) and the top's die from it, the strip and the gaps
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
-Open (`signoff/pending` lists the top's cell count; each open item is below):
+Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
+- the top of the current RTL: commit 4aeadc2 changes the AHB crossing (`runs/ahb_crossing_reset.rst`), so the top is to be laid out again from synthesis, with its whole sign-off, flat timing, the scan flush and our own target checks; this machine's build folder started empty, and the slice was rebuilt to its final database first
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
