@@ -35,6 +35,8 @@ On the changed RTL the sweep passes: 385 writes, 130 answered ERROR, 255 OKAY, o
 The refusal check was seen to fail on an RTL without the refusal before the request (``STATE_LAUNCH`` never answering ERROR): ``write of 590 answered OKAY with its address phase 12.58 ns after a core reset of 5 cycles fell, inside the refused window``, at resets of 5 to 8 cycles.
 The twelve runs pass; the ``core_reset`` run grew from 0.76 s to about 3 s and the runs together took 53 to 58 s under the load of the slice's route (46 s before).
 
+``signoff run signoff/epm_top.toml --only lock,design,bench,coverage,mutants -j 4`` on commit 4aeadc2 (``function_top_mend``) passes every group: coverage 98.0% of lines and 97.1% of branches (97.6% and 96.8% before), mutants 28 of 30 and 17 of 20 in control logic, the same five survivors as before (3, 15, 93, 101 and 106), none of them in the crossing.
+
 The four-state reset check (``make xcheck``) passes on the changed RTL, compiled in Icarus without assertions, and its two failing cases (``make xcheck-fails``) still fail as they should.
 Synthesis reads the RTL with ``--ignore-assertions``.
 
@@ -52,4 +54,4 @@ Rebuild
 -------
 
 The build folder of this machine started empty, so the slice was rebuilt from RTL by ``make route`` (8 threads): 29,738 cells at global route, as in ``clean_build_2``.
-The top's synthesis of the changed RTL gives 34,440 cells.
+The top's synthesis of the changed RTL gives 34,440 cells, against 34,022 for the RTL of commit a58d367 with the same script (flip-flops 7,701 against 7,702): the two crossing units alone map to 345 generic gates against 351 before (Yosys ``synth`` and ``abc -g``, each unit on its own), so the difference is the mapper's different structuring of the whole flattened top.
