@@ -91,9 +91,12 @@ module epm_cross_core (
   assign access_valid = state == STATE_ACCESS;
 
   // The answer does not change from the acknowledge's rise until the fabric side has taken it, which
-  // it does at the edge where it lowers the request.
+  // it does at the edge where it lowers the request. Through that window the crossing is in
+  // STATE_HOLD with the synchronized request high, and the check is limited to such cycles, so that
+  // a start from an arbitrary state is not judged before the resets have acted.
   answer_held : assert property (@(posedge clk)
-      !$past(acknowledge && request) || (rdata_held == $past(rdata_held) && error_held == $past(error_held)))
+      !$past(acknowledge && request && request_synced && state == STATE_HOLD)
+      || (rdata_held == $past(rdata_held) && error_held == $past(error_held)))
     else $error("epm_cross_core: the held answer changed while the fabric side could still take it");
 
 endmodule
