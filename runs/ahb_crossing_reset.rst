@@ -25,6 +25,10 @@ The fabric side had raised the request while its view of the core reset, three `
 The assertion ``answer_held`` (in ``epm_cross_core``: the held answer does not change from the acknowledge's rise until the request falls), added to that worktree's copy of the RTL alone, fired 104 times with no mismatch limit: 80 writes and 24 reads, at every reset length, at offsets 6 to 13, the acknowledge window, where the crossing's reset branch dropped the acknowledge, set ``error_held`` and cleared ``rdata_held`` while the fabric side could still take them.
 Verilator 5.046 checks concurrent assertions without ``--assert``, which signoff's bench build does not pass; the first firing stops the run.
 
+In that form the assertion failed the slice's whole sign-off run (``signoff_slice``, on the rebuilt slice below): gatesim, which runs the top's bench around the slice's netlists with the top in RTL, failed all 24 runs from the all-ones start, where before the resets have acted the ones read as an acknowledge and a request and the crossing's reset then clears the answer; the other 25 groups that had ended passed, and the run was stopped during mutants.
+Through the real window from the acknowledge's rise to the request's fall the crossing is in ``STATE_HOLD`` with its synchronized request high, so commit 9a032bb limits the check to such cycles.
+In that form it fires 104 times on the RTL before the change under the ``core_reset`` run, as before, and the twelve runs pass on the current RTL.
+
 The change
 ----------
 
@@ -53,5 +57,6 @@ Weaknesses of the sweep
 Rebuild
 -------
 
-The build folder of this machine started empty, so the slice was rebuilt from RTL by ``make route`` (8 threads): 29,738 cells at global route, as in ``clean_build_2``.
+The build folder of this machine started empty, so the slice was rebuilt from RTL by ``make route`` (8 threads, its RTL unchanged), and every figure repeated those of ``slice_signoff_3`` and both clean builds: 29,738 cells at global route, no routing violation after nine passes, 256,495 um of wire and 351,470 vias, setup +11.0 ps at SS and hold +4.5 ps at FF on the final database, 51.5% utilization.
+Synthesis to global route took 19 minutes, the detailed route 114 minutes (the bench and CI runs shared the machine during its first three passes), and repair, final database and GDS 8 minutes.
 The top's synthesis of the changed RTL gives 34,440 cells, against 34,022 for the RTL of commit a58d367 with the same script (flip-flops 7,701 against 7,702): the two crossing units alone map to 345 generic gates against 351 before (Yosys ``synth`` and ``abc -g``, each unit on its own), so the difference is the mapper's different structuring of the whole flattened top.

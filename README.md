@@ -12,7 +12,7 @@ The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top af
 
 **Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst` and `runs/clean_build_2.rst`), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`); the top of the current RTL is not laid out yet, and `signoff/pending` says so too. The slice's RTL is unchanged.
 
-**RTL freeze:** the RTL (`rtl/`) is frozen at commit 4aeadc2, the last commit that changed it, for the AHB crossing at a core reset, whose failing test (the `core_reset` run's short-reset sweep) its message names. A later RTL change names the report, review or failing test that calls for it in its commit.
+**RTL freeze:** the RTL (`rtl/`) is frozen at commit 9a032bb, the last commit that changed it, which limits the crossing's `answer_held` assertion to the cycles that hold an answer; commit 4aeadc2 before it mends the AHB crossing at a core reset. Each message names the failing test that called for it (the slice's gate-level runs from an all-ones start, and the `core_reset` run's short-reset sweep). A later RTL change names the report, review or failing test that calls for it in its commit.
 
 ## Targets
 
