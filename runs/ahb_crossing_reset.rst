@@ -60,3 +60,30 @@ Rebuild
 The build folder of this machine started empty, so the slice was rebuilt from RTL by ``make route`` (8 threads, its RTL unchanged), and every figure repeated those of ``slice_signoff_3`` and both clean builds: 29,738 cells at global route, no routing violation after nine passes, 256,495 um of wire and 351,470 vias, setup +11.0 ps at SS and hold +4.5 ps at FF on the final database, 51.5% utilization.
 Synthesis to global route took 19 minutes, the detailed route 114 minutes (the bench and CI runs shared the machine during its first three passes), and repair, final database and GDS 8 minutes.
 The top's synthesis of the changed RTL gives 34,440 cells, against 34,022 for the RTL of commit a58d367 with the same script (flip-flops 7,701 against 7,702): the two crossing units alone map to 345 generic gates against 351 before (Yosys ``synth`` and ``abc -g``, each unit on its own), so the difference is the mapper's different structuring of the whole flattened top.
+
+The top's flow, unchanged, then ran on the changed RTL and the rebuilt slice (``make build/epm_top/7_global_route.odb SLICE_DB=build/epm_slice/9_final.odb``, 6 threads), from 05:43 to 06:22 with the slice's views.
+
+.. list-table:: Top to global route, against ``clean_build_2``
+   :header-rows: 1
+
+   * - Stage
+     - This run
+     - ``clean_build_2``
+   * - placement
+     - 39,188 top cells with 2,316 repeaters; setup -11.5 ps at SS
+     - 38,703 with 2,316; -19.5 ps
+   * - clock tree
+     - setup -129.8 ps at SS before routing, hold +9.8 ps at FF
+     - -100.3 ps, +9.8 ps
+   * - balance on routed wires
+     - offsets -14.5 to +11.5 ps
+     - -12.5 to +7.9 ps
+   * - repair on a new route
+     - setup repair on 359 endpoints (18 buffers); hold repair on 2,445 endpoints with 2,323 hold buffers
+     - 380 endpoints; 2,450 endpoints with 2,434 buffers
+   * - last repair on a fresh route
+     - the fresh route read setup +45.2 ps and hold -10.4 ps at FF (-153.7 ps in all), mended with 681 hold buffers; then no overflow, setup +15.3 ps at SS, hold +14.9 ps at FF, 48,170 cells, 729,955 um of global route
+     - +44.3 ps and -15.3 ps on one endpoint, 136 hold buffers; no overflow, +11.2 ps, +14.5 ps, 47,001 cells
+
+The first detailed-route stage (``8_detail_route_first.odb``, 14 threads) began at 06:22, beside the slice's second sign-off run.
+Its first pass took 61 minutes and left 29,040 violations with 639,277 um of wire (27,839 in ``clean_build_2``, 49 minutes), the router peaking at 26.0 GB.
