@@ -87,3 +87,5 @@ The top's flow, unchanged, then ran on the changed RTL and the rebuilt slice (``
 
 The first detailed-route stage (``8_detail_route_first.odb``, 14 threads) began at 06:22, beside the slice's second sign-off run.
 Its first pass took 61 minutes and left 29,040 violations with 639,277 um of wire (27,839 in ``clean_build_2``, 49 minutes), the router peaking at 26.0 GB.
+
+The slice's second whole sign-off run (``signoff run signoff/epm_slice.toml -j 3``, ``signoff_slice_2``, on commit 9a032bb) started at 06:28 beside the top's route; by 08:26 lock, size, design, structure, lvs, crossings, placement, grid, equiv, electrical, parasitics, corners, slack (setup and hold in every mode and corner), macros and power had passed, and it was still running.

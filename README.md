@@ -64,7 +64,7 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
-- the top of the current RTL: commit 4aeadc2 changes the AHB crossing (`runs/ahb_crossing_reset.rst`), so the top is to be laid out again from synthesis, with its whole sign-off, flat timing, the scan flush and our own target checks; this machine's build folder started empty, and the slice was rebuilt to its final database first
+- the top of the current RTL: commit 4aeadc2 changes the AHB crossing (`runs/ahb_crossing_reset.rst`), so the top is being laid out again from synthesis, to be followed by its whole sign-off, flat timing, the scan flush and our own target checks. On this machine, whose build folder started empty, the slice was rebuilt with its earlier figures, and the top's flow on the current RTL reached global route with no overflow, setup +15.3 ps at SS and hold +14.9 ps at FF; its first detailed-route stage was running when this was written. The slice's whole sign-off run on the current RTL had passed 15 groups and was still running.
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
