@@ -88,4 +88,7 @@ The top's flow, unchanged, then ran on the changed RTL and the rebuilt slice (``
 The first detailed-route stage (``8_detail_route_first.odb``, 14 threads) began at 06:22, beside the slice's second sign-off run.
 Its first pass took 61 minutes and left 29,040 violations with 639,277 um of wire (27,839 in ``clean_build_2``, 49 minutes), the router peaking at 26.0 GB.
 
-The slice's second whole sign-off run (``signoff run signoff/epm_slice.toml -j 3``, ``signoff_slice_2``, on commit 9a032bb) started at 06:28 beside the top's route; by 08:26 lock, size, design, structure, lvs, crossings, placement, grid, equiv, electrical, parasitics, corners, slack (setup and hold in every mode and corner), macros and power had passed, and it was still running.
+The slice's second whole sign-off run (``signoff run signoff/epm_slice.toml -j 3``, ``signoff_slice_2``, on commit 9a032bb) ran from 06:28 to 09:57 beside the top's route and ended ``SIGNOFF PASS epm_slice``: 28 groups passed, gatesim among them (24 of 24), and frozen, antenna, rebuilt, levels, goals and faults did not apply; setup +11.0 ps at SS and hold +4.5 ps at FF in every mode, coverage 98.8% of lines and 97.9% of branches, mutants 29 of 30 and 19 of 20.
+
+The first detailed-route stage ended at 09:55, 3 hours 29 minutes after it began, sharing the machine with the slice's sign-off run: its later passes left 3,936, 3,118 and 421 violations (3,537, 2,875 and 343 in ``clean_build_2``), with 637,690 um of wire and the router peaking at 29.6 GB; no pin stopped the router.
+The second stage (``8_detail_route.odb``: the timing ECO on that database, then the router's INCR pass) began at 09:56 and was running when this record was written.

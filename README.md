@@ -10,7 +10,7 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the slice with its fill, as `signoff run` passed it, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst` and `runs/clean_build_2.rst`), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`); the top of the current RTL is not laid out yet, and `signoff/pending` says so too. The slice's RTL is unchanged.
+**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`); the top of the current RTL is not laid out yet, and `signoff/pending` says so too. The slice's RTL is unchanged.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 9a032bb, the last commit that changed it, which limits the crossing's `answer_held` assertion to the cycles that hold an answer; commit 4aeadc2 before it mends the AHB crossing at a core reset. Each message names the failing test that called for it (the slice's gate-level runs from an all-ones start, and the `core_reset` run's short-reset sweep). A later RTL change names the report, review or failing test that calls for it in its commit.
 
@@ -64,7 +64,7 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
-- the top of the current RTL: commit 4aeadc2 changes the AHB crossing (`runs/ahb_crossing_reset.rst`), so the top is being laid out again from synthesis, to be followed by its whole sign-off, flat timing, the scan flush and our own target checks. On this machine, whose build folder started empty, the slice was rebuilt with its earlier figures, and the top's flow on the current RTL reached global route with no overflow, setup +15.3 ps at SS and hold +14.9 ps at FF; its first detailed-route stage was running when this was written. The slice's whole sign-off run on the current RTL had passed 15 groups and was still running.
+- the top of the current RTL: commit 4aeadc2 changes the AHB crossing (`runs/ahb_crossing_reset.rst`), so the top is being laid out again from synthesis, to be followed by its whole sign-off, flat timing, the scan flush and our own target checks. On this machine, whose build folder started empty, the slice was rebuilt with its earlier figures, and the top's flow on the current RTL reached global route with no overflow, setup +15.3 ps at SS and hold +14.9 ps at FF, and its first detailed-route stage ended with 421 violations after four passes (343 in `runs/clean_build_2.rst`); its second stage was running when this was written.
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
