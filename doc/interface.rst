@@ -270,8 +270,9 @@ A request is accepted in every cycle in which its valid is high, after the relea
 A pipe presents at most 15 requests in any 16 consecutive cycles.
 A pipe that presents more still gets every result, but table updates in its slice wait until it leaves a cycle idle.
 
-The ingress result of a request accepted at edge t is valid in the cycle after edge t+7, that is, it is sampled at edge t+7 by the receiver.
-The egress result is sampled at edge t+6.
+The ingress result of a request accepted at edge t changes at edge t+6 and is valid in the cycle that follows it, so that the receiver samples it at edge t+7.
+The egress result changes at edge t+5 and is sampled at edge t+6.
+The bench measures both from the accepting edge to the sampling edge (7 and 6 cycles), within the limits of 8 and 7.
 Results leave in request order, one for each request.
 
 Lookup
