@@ -126,38 +126,30 @@ $(TOP)/8_detail_route.odb: $(TOP)/8_detail_route.inputs
 # second stage's extracted wires, with the slice's mean insertion (flow/epm_top/slice_insertion.tcl),
 # and adds delay buffers; the ECO (flow/epm_top/eco.tcl) repairs timing on the balanced database,
 # an empty list in ECO_REROUTE making it route the balance's nets even with nothing to repair.
+# The ECO runs with a hold margin on the paths from the input ports into the slices
+# (flow/epm_top/eco_port_hold.sdc, read by flow/epm_top/eco_port_hold.tcl), which flat timing needs
+# where the views' timing does not: a port's budget counts from the mean clock arrival at the
+# registers, which in flat timing takes in every slice register, and such paths read 17 to 21 ps
+# less hold flat (run record "Port hold stage"). The layout of the RTL before the AHB crossing's
+# mend took that margin in a stage of its own after a last route ECO (flow/epm_top/earlier_layout.mk);
+# here the ECO stage takes it, which saves a route session.
 # The route runs in a session of its own: a router that starts on a database with wires knows no
 # violation until a pass that visits the whole die has run (its repair passes skip every window
 # without one, and a first trial of repair passes alone ended at once with none counted), so
-# the INCR pass that routes the new nets comes first, then repair passes 3 to 6 of the router's
-# schedule (rows 1 to 4 of flow/epm_top/drt_steps.tcl), about as many as one working session holds.
-$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(SLICE)/9_final.v $(SLICE)/9_final.spef $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/clock_balance.tcl flow/epm_top/eco_balance.tcl flow/epm_top/slice_insertion.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+# the INCR pass that routes the new nets comes first, then up to six repair passes, the router's
+# passes 3 to 8 (rows 1 to 6 of flow/epm_top/drt_steps.tcl), ending early once no violation is left.
+$(TOP)/8_eco.inputs: $(TOP)/8_detail_route.odb $(SLICE)/9_final.v $(SLICE)/9_final.spef $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/clock_balance.tcl flow/epm_top/eco_balance.tcl flow/epm_top/slice_insertion.tcl flow/epm_top/eco.tcl flow/epm_top/eco_port_hold.tcl flow/epm_top/eco_port_hold.sdc flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
 	BALANCE_IN=$(TOP)/8_detail_route.odb BALANCE_OUT=$(TOP)/8_eco_balanced.odb \
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco_balance.tcl > $(TOP)/8_eco_balance.log
 	@grep -E '^(balance|clock (SS|FF))' $(TOP)/8_eco_balance.log | tail -20
 	rm -f $(TOP)/8_eco_unrouted.odb
-	ECO_IN=$(TOP)/8_eco_balanced.odb ECO_OUT=$(TOP)/8_eco.odb ECO_REROUTE=/dev/null \
-	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco.log
+	ECO_IN=$(TOP)/8_eco_balanced.odb ECO_OUT=$(TOP)/8_eco.odb ECO_REROUTE=/dev/null ECO_SDC=flow/epm_top/eco_port_hold.sdc \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco_port_hold.tcl > $(TOP)/8_eco.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco.log
-	ROUTE_STEM=$(TOP)/8_eco ROUTE_FIRST=0 ROUTE_LAST=4 \
+	ROUTE_STEM=$(TOP)/8_eco ROUTE_FIRST=0 ROUTE_LAST=6 \
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_eco_route.log
 	@grep -E '^route pass' $(TOP)/8_eco_route.log
-
-# The last route ECO, on the ECO stage's routed database: the timing ECO again, with the nets of
-# the pins in flow/epm_top/eco_fix_pins.txt (the violations that the ECO stage's route left)
-# losing their wires, then one session of the INCR pass and up to three repair passes. The pins
-# are named as this flow's build names them (run record "Clock balance on the routed top"); a
-# build whose route leaves other violations stops here on a pin that it does not hold.
-$(TOP)/8_fix.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl flow/epm_top/eco_fix_pins.txt constraints/epm_top.sdc
-$(TOP)/8_fix.odb: $(TOP)/8_fix.inputs
-	rm -f $(TOP)/8_fix_unrouted.odb
-	ECO_IN=$(TOP)/8_eco.odb ECO_OUT=$(TOP)/8_fix.odb ECO_REROUTE=flow/epm_top/eco_fix_pins.txt \
-	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_fix_eco.log
-	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_fix_eco.log
-	ROUTE_STEM=$(TOP)/8_fix ROUTE_FIRST=0 ROUTE_LAST=3 \
-	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_fix_route.log
-	@grep -E '^route pass' $(TOP)/8_fix_route.log
 
 # The timing ECO alone on the second stage's database, for trials.
 .PHONY: top-eco
@@ -166,26 +158,8 @@ top-eco: $(TOP)/8_detail_route.odb
 	ECO_OUT=$(TOP)/8_eco_trial.odb $(TOP_ROUTE_OPENROAD) flow/epm_top/eco.tcl > $(TOP)/8_eco_trial.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco_trial.log
 
-# The port hold stage, on the last route ECO's database: the timing ECO with a hold margin on the
-# paths from the input ports into the slices (flow/epm_top/eco_port_hold.sdc, read by
-# flow/epm_top/eco_port_hold.tcl), which flat timing needs where the views' timing does not: a
-# port's budget counts from the mean clock arrival at the registers, which in flat timing takes in
-# every slice register, and such paths read 17 to 21 ps less hold flat (run record
-# "Port hold stage"). Then one route session: the INCR pass and up to six repair passes. The ECO
-# runs with 6 threads, as it did for the database that was signed off.
-HOLD_ECO_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
-$(TOP)/8_hold.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/eco_port_hold.tcl flow/epm_top/eco_port_hold.sdc flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
-$(TOP)/8_hold.odb: $(TOP)/8_hold.inputs
-	rm -f $(TOP)/8_hold_unrouted.odb
-	ECO_IN=$(TOP)/8_fix.odb ECO_OUT=$(TOP)/8_hold.odb ECO_REROUTE=/dev/null ECO_SDC=flow/epm_top/eco_port_hold.sdc \
-	  $(HOLD_ECO_OPENROAD) flow/epm_top/eco_port_hold.tcl > $(TOP)/8_hold_eco.log
-	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_hold_eco.log
-	ROUTE_STEM=$(TOP)/8_hold ROUTE_FIRST=0 ROUTE_LAST=6 \
-	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_hold_route.log
-	@grep -E '^route pass' $(TOP)/8_hold_route.log
-
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
-$(TOP)/9_final.inputs: $(TOP)/8_hold.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/9_final.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
 	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log

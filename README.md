@@ -92,7 +92,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and four repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. `8_fix.odb` is a last route ECO on the ECO stage's database for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`. The port hold stage (`8_hold.odb`), whose database the final stage takes, runs the timing ECO on `8_fix.odb` with a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and routes it in one session.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and its repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. The ECO stage's timing ECO takes a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and its route session runs up to six repair passes; the final stage takes its database. The layout of the RTL before the AHB crossing's mend took two more stages after the ECO stage, a last route ECO (`8_fix.odb`, for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and a port hold stage (`8_hold.odb`) with that margin; the current layout does not need them, and they stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads and which runs as part of `flow/epm_top/top.mk` at commit 93ed01a.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
