@@ -91,4 +91,19 @@ Its first pass took 61 minutes and left 29,040 violations with 639,277 um of wir
 The slice's second whole sign-off run (``signoff run signoff/epm_slice.toml -j 3``, ``signoff_slice_2``, on commit 9a032bb) ran from 06:28 to 09:57 beside the top's route and ended ``SIGNOFF PASS epm_slice``: 28 groups passed, gatesim among them (24 of 24), and frozen, antenna, rebuilt, levels, goals and faults did not apply; setup +11.0 ps at SS and hold +4.5 ps at FF in every mode, coverage 98.8% of lines and 97.9% of branches, mutants 29 of 30 and 19 of 20.
 
 The first detailed-route stage ended at 09:55, 3 hours 29 minutes after it began, sharing the machine with the slice's sign-off run: its later passes left 3,936, 3,118 and 421 violations (3,537, 2,875 and 343 in ``clean_build_2``), with 637,690 um of wire and the router peaking at 29.6 GB; no pin stopped the router.
-The second stage (``8_detail_route.odb``: the timing ECO on that database, then the router's INCR pass) began at 09:56 and was running when this record was written.
+The second stage (``8_detail_route.odb``: the timing ECO on that database, then the router's INCR pass) began at 09:56 and was stopped unfinished when that working session ended.
+
+Second route stage and the ECO stage
+------------------------------------
+
+The build folder was kept, and the second stage ran again from its start (``make build/epm_top/8_detail_route.odb SLICE_DB=build/epm_slice/9_final.odb``, 14 threads).
+Its timing ECO read setup +10.6 ps and hold +32.4 ps at SS, and hold -31.8 ps at FF (TNS -5,545.8 ps) on the extracted wires of the first stage, and added 854 hold buffers.
+The route session then stopped at the start of its INCR pass with ``[ERROR DRT-1231] Pin u_event_queue.gen_word\[29\].word\[33\]$_DFF_P_/SE does not have access point``.
+That pin's net (``net2275``, a scan enable with 78 pins) had wires from the first stage and was not among the nets that the ECO touched; new hold buffers stand beside the register.
+It is the trap of a second route on a routed database that the stage's list ``flow/epm_top/drt_no_access.txt`` exists for (run record "Top route in two stages"), so the pin joined that list (commit 77b90c5), and the stage ran again: the same ECO (854 hold buffers, 1,640 nets to route, 2 of them with wires destroyed), then the INCR pass, 48.5 minutes, which ended with 1,103 violations counted over the whole die (1,138 in the stage's summary line), 638,035 um of wire and 566,842 vias, the router peaking at 28.1 GB.
+
+The layout of the earlier RTL took three more route stages after this one: the ECO stage (``8_eco``: clock balance on the extracted wires, timing ECO, route), a last route ECO (``8_fix``) for the nets of the two violations that the ECO stage's route left there, and the port hold stage (``8_hold``: the timing ECO with a hold margin on the port-to-slice paths, then a route).
+The last route ECO's pin list names pins of that build only, and each route session on this top takes 1.5 to 2.5 hours.
+So the ECO stage now takes the port hold margin in its own timing ECO and runs up to six repair passes, and the final stage takes its database (commit bc1b33d); the two later stages stay in ``flow/epm_top/earlier_layout.mk``, which no build reads.
+A route ECO for violations that the ECO stage may leave on this layout would be a stage of its own, with a pin list of this build.
+The ECO stage began at 12:20.
