@@ -110,10 +110,15 @@ module epm_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // fabric_stretch lengthens the high phase that begins at the next rising edge (shift_fabric_phase)
+  real fabric_stretch = 0.0;
   initial begin
     fabric_clk = 1'b0;
     #(0.37 * core_period + 0.01);
-    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+    forever begin
+      #(fabric_period / 2.0) fabric_clk = 1'b1;
+      #(fabric_period / 2.0 + fabric_stretch) fabric_clk = 1'b0;
+    end
   end
 
   longint cycle = 0;
@@ -2032,7 +2037,21 @@ module epm_tb;
   // which then cleared it, or after the reset. Offsets count core cycles from the address phase to
   // the reset's fall, from where the reset ends 8 cycles before the address phase to well after the
   // transfer. The writes take turns over four registers whose effect can be read back, and the
-  // reads over two that hold a nonzero value.
+  // reads over two that hold a nonzero value. Before each trial fabric_clk slips an eighth of a
+  // core cycle against core_clk, so that the trials meet the two clocks at eight phases in turn.
+  int fabric_phase = 0;
+
+  // Lengthens one high phase of fabric_clk by an eighth of a core cycle. Called at a falling edge
+  // of fabric_clk, and returns at one. The clock process reads the stretch as its rising edge
+  // starts the high phase, before this task wakes on that edge and clears it.
+  task automatic shift_fabric_phase();
+    fabric_stretch = core_period / 8.0;
+    @(posedge fabric_clk);
+    fabric_stretch = 0.0;
+    @(negedge fabric_clk);
+    fabric_phase = (fabric_phase + 1) % 8;
+  endtask
+
   task automatic short_core_resets();
     localparam int LONGEST = 10;
     localparam int EARLIEST_RELEASE = -8;
@@ -2097,10 +2116,11 @@ module epm_tb;
             effect = 32'h1;
           end
         endcase
+        shift_fabric_phase();
         transfer_cut_by_core_reset(1, address, data, offset, length, value, error);
         read_after_core_reset(shown_at, value);
-        if (trace) $display("core reset of %0d cycles at offset %0d: write of %0h to %0h error %0b, %0h reads %0h",
-                            length, offset, data, address, error, shown_at, value);
+        if (trace) $display("core reset of %0d cycles at offset %0d, phase %0d: write of %0h to %0h error %0b, %0h reads %0h",
+                            length, offset, fabric_phase, data, address, error, shown_at, value);
         writes++;
         if (error) write_errors++;
         if (error && value !== reset_value)
@@ -2132,10 +2152,11 @@ module epm_tb;
           reset_value = 32'h0;
           set_lag_mask(LAG, 8'h5A);
         end
+        shift_fabric_phase();
         transfer_cut_by_core_reset(0, address, 32'h0, offset, READ_LENGTHS[index], data, error);
         read_after_core_reset(address, value);
-        if (trace) $display("core reset of %0d cycles at offset %0d: read of %0h error %0b data %0h, then %0h",
-                            READ_LENGTHS[index], offset, address, error, data, value);
+        if (trace) $display("core reset of %0d cycles at offset %0d, phase %0d: read of %0h error %0b data %0h, then %0h",
+                            READ_LENGTHS[index], offset, fabric_phase, address, error, data, value);
         reads++;
         if (error) read_errors++;
         if (!error && data !== effect && data !== reset_value)
@@ -2146,7 +2167,7 @@ module epm_tb;
       end
     end
 
-    $display("core reset sweep: %0d writes, %0d answered ERROR, %0d OKAY (%0d carried out after the reset); %0d reads, %0d answered ERROR, %0d OKAY; %0d in the refused window",
+    $display("core reset sweep: %0d writes, %0d answered ERROR, %0d OKAY (%0d carried out after the reset); %0d reads, %0d answered ERROR, %0d OKAY; %0d in the refused window; fabric_clk at 8 phases in turn",
              writes, write_errors, writes - write_errors, kept, reads, read_errors, reads - read_errors, refused_window_trials);
     if (write_errors == 0 || kept == 0 || writes - write_errors - kept == 0)
       fail("bench: the core reset sweep missed an outcome of the writes");
