@@ -589,17 +589,25 @@ module epm_tb;
   bit ahb_waited;
 
   // one process owns the bus; callers hand it a transfer and wait
+  // A chained request is two transfers, the second's address phase driven during the first's data
+  // phase, so that the edge that ends the first's data phase takes it (AHB-Lite pipelining).
   typedef struct {
     bit write;
     logic [15:0] address;
     logic [31:0] data;
     logic [2:0] size;
+    bit chained;
+    bit write2;
+    logic [15:0] address2;
+    logic [31:0] data2;
   } ahb_request_t;
 
   ahb_request_t ahb_request;
   bit ahb_busy = 0;
   logic [31:0] ahb_read_data;
   bit ahb_error;
+  logic [31:0] ahb_read_data2;
+  bit ahb_error2;
 
   initial begin
     forever begin
@@ -629,9 +637,15 @@ module epm_tb;
       ahb_hwrite = ahb_request.write;
       ahb_hsize = ahb_request.size;
       @(negedge fabric_clk);
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwrite = 1'b0;
+      if (ahb_request.chained) begin
+        // the second address phase, held through the first's wait states
+        ahb_haddr = ahb_request.address2;
+        ahb_hwrite = ahb_request.write2;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
       ahb_hwdata = ahb_request.write ? ahb_request.data : 32'h0;
       first_error = 0;
       waits = 0;
@@ -653,6 +667,33 @@ module epm_tb;
       if (response && !first_error) fail($sformatf("AHB: one-cycle ERROR response at %0h", ahb_request.address));
       if (trace) $display("AHB %s %0h data %0h error %0b at cycle %0d", ahb_request.write ? "write" : "read ",
                           ahb_request.address, ahb_request.write ? ahb_request.data : ahb_read_data, response, cycle);
+      if (ahb_request.chained) begin
+        @(negedge fabric_clk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hwdata = ahb_request.write2 ? ahb_request.data2 : 32'h0;
+        first_error = 0;
+        waits = 0;
+        forever begin
+          #(0.01);
+          ready = ahb_hreadyout;
+          response = ahb_hresp;
+          ahb_read_data2 = ahb_hrdata;
+          if (ready) break;
+          if (response) first_error = 1;
+          @(negedge fabric_clk);
+          waits++;
+          if (waits > 2000) begin
+            fail($sformatf("AHB: no response to chained %s %0h", ahb_request.write2 ? "write" : "read", ahb_request.address2));
+            break;
+          end
+        end
+        ahb_error2 = response;
+        if (response && !first_error) fail($sformatf("AHB: one-cycle ERROR response at %0h", ahb_request.address2));
+        if (trace) $display("AHB %s %0h data %0h error %0b at cycle %0d, chained", ahb_request.write2 ? "write" : "read ",
+                            ahb_request.address2, ahb_request.write2 ? ahb_request.data2 : ahb_read_data2, response, cycle);
+      end
       @(negedge fabric_clk);
       ahb_busy = 0;
     end
@@ -665,10 +706,33 @@ module epm_tb;
     ahb_request.address = address;
     ahb_request.data = data;
     ahb_request.size = size;
+    ahb_request.chained = 0;
     ahb_busy = 1;
     wait (!ahb_busy);
     read_data = ahb_read_data;
     error = ahb_error;
+  endtask
+
+  // Two word transfers back to back, the second's address phase taken at the edge that ends the
+  // first's data phase.
+  task automatic ahb_chained(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input bit write2, input logic [15:0] address2, input logic [31:0] data2,
+                             output logic [31:0] read_data, output bit error,
+                             output logic [31:0] read_data2, output bit error2);
+    ahb_request.write = write;
+    ahb_request.address = address;
+    ahb_request.data = data;
+    ahb_request.size = 3'd2;
+    ahb_request.chained = 1;
+    ahb_request.write2 = write2;
+    ahb_request.address2 = address2;
+    ahb_request.data2 = data2;
+    ahb_busy = 1;
+    wait (!ahb_busy);
+    read_data = ahb_read_data;
+    error = ahb_error;
+    read_data2 = ahb_read_data2;
+    error2 = ahb_error2;
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
@@ -1747,6 +1811,41 @@ module epm_tb;
     reg_write(REG_LAG_MASK + 16'd508, 32'h3C);
     expect_register(REG_LAG_MASK + 16'd508, 32'h3C, "LAG_MASK 127");
     reg_write(REG_LAG_MASK + 16'd508, 32'h0);
+
+    // pipelined transfers: a write then a read of the same register, a read then a write, two
+    // writes, two reads, and a refused write then a read; each pair ends as the two transfers
+    // would one after the other
+    begin
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      bit first_error;
+      bit second_error;
+      ahb_chained(1, REG_COMMAND_ARG0, 32'h1234_5678, 0, REG_COMMAND_ARG0, 32'h0,
+                  first_data, first_error, second_data, second_error);
+      if (first_error || second_error || second_data !== 32'h1234_5678)
+        fail($sformatf("chained write and read of COMMAND_ARG0: errors %0b %0b, read %0h", first_error, second_error, second_data));
+      ahb_chained(0, REG_COMMAND_ARG0, 32'h0, 1, REG_COMMAND_ARG1, 32'h0000_00AB,
+                  first_data, first_error, second_data, second_error);
+      if (first_error || second_error || first_data !== 32'h1234_5678)
+        fail($sformatf("chained read of COMMAND_ARG0 and write of COMMAND_ARG1: errors %0b %0b, read %0h", first_error, second_error, first_data));
+      expect_register(REG_COMMAND_ARG1, 32'h0000_00AB, "COMMAND_ARG1 after a chained write");
+      ahb_chained(1, REG_LAG_MASK + 16'd24, 32'h5A, 1, REG_LAG_MASK + 16'd28, 32'h3C,
+                  first_data, first_error, second_data, second_error);
+      if (first_error || second_error)
+        fail($sformatf("chained writes of LAG_MASK 6 and 7: errors %0b %0b", first_error, second_error));
+      ahb_chained(0, REG_LAG_MASK + 16'd24, 32'h0, 0, REG_LAG_MASK + 16'd28, 32'h0,
+                  first_data, first_error, second_data, second_error);
+      if (first_error || second_error || first_data !== 32'h5A || second_data !== 32'h3C)
+        fail($sformatf("chained reads of LAG_MASK 6 and 7: errors %0b %0b, read %0h %0h", first_error, second_error, first_data, second_data));
+      ahb_chained(1, REG_FREE_COUNT, 32'h7, 0, REG_CONTROL, 32'h0,
+                  first_data, first_error, second_data, second_error);
+      if (!first_error || second_error || second_data !== 32'h1)
+        fail($sformatf("chained refused write and read of CONTROL: errors %0b %0b, read %0h", first_error, second_error, second_data));
+      reg_write(REG_LAG_MASK + 16'd24, 32'h0);
+      reg_write(REG_LAG_MASK + 16'd28, 32'h0);
+      reg_write(REG_COMMAND_ARG0, 32'hDEAD_BEEF);
+      reg_write(REG_COMMAND_ARG1, 32'h0000_BEEF);
+    end
 
     // free list to full, then a refused push
     push_vps(FREE_LIST_DEPTH);
