@@ -107,3 +107,19 @@ The last route ECO's pin list names pins of that build only, and each route sess
 So the ECO stage now takes the port hold margin in its own timing ECO and runs up to six repair passes, and the final stage takes its database (commit bc1b33d); the two later stages stay in ``flow/epm_top/earlier_layout.mk``, which no build reads.
 A route ECO for violations that the ECO stage may leave on this layout would be a stage of its own, with a pin list of this build.
 The ECO stage began at 12:20.
+
+Bench: the sweep at eight clock phases, and pipelined AHB transfers
+-------------------------------------------------------------------
+
+Two weaknesses of the bench that the earlier records of the crossing list were mended while the top's route ran.
+
+The ``core_reset`` run's short-reset sweep met the two clocks at one phase only, since ``fabric_clk`` ran at exactly four core cycles from a fixed offset.
+Before each of its 448 trials ``fabric_clk`` now lengthens one high phase by an eighth of a core cycle (commit 5c7be96), so that the trials meet the clocks at eight phases in turn; the bench's own check that the reset falls at the wanted offset still holds at every trial.
+On the current RTL the run passes: 385 writes, 130 answered ERROR, 255 OKAY (65 carried out after the reset); 63 reads, 16 answered ERROR; 20 in the refused window (``signoff run signoff/epm_top.toml --only design,bench``, ``bench_phase``).
+With the RTL of commit a58d367, before the crossing's mend, it fails at its first write trial: "write of c3a50001 to 28 answered ERROR but carried out (28 reads c3a50001), core reset of 1 cycles at offset -8".
+
+Coverage of that bench (``function_top_phase``, lock, design, bench, coverage and mutants, 1 job) named one branch of the AHB slave that no run reached: ``STATE_LAUNCH`` with the previous transfer's acknowledge still high (``rtl/epm_ahb_slave.sv``, line 131).
+The bench's AHB master left an idle cycle after each transfer, so no address phase ever met the end of the one before, as an AHB-Lite master's pipelining does.
+The ``registers`` run now sends five pairs of pipelined transfers, each second address phase held through the first's wait states and taken at the edge that ends its data phase: a write then a read of ``COMMAND_ARG0``, a read of it then a write of ``COMMAND_ARG1``, two ``LAG_MASK`` writes, two ``LAG_MASK`` reads, and a refused write to ``FREE_COUNT`` then a read of ``CONTROL`` (commit 5325061).
+They pass on the current RTL (``bench_chained``), and they reach that branch: top branch coverage rose from 97.14% (611 of 629) to 97.30% (612 of 629) with lines unchanged at 97.99% (``cov_chained``).
+With the branch's condition taken out of a copy of the RTL (``end else if (!acknowledge_synced) begin`` made ``end else begin``, so that the slave raises a new request while the old acknowledge stands), the ``registers`` run fails: "COMMAND_ARG1 after a chained write reads 0 (0), expected ab (171)".
