@@ -123,3 +123,6 @@ The bench's AHB master left an idle cycle after each transfer, so no address pha
 The ``registers`` run now sends five pairs of pipelined transfers, each second address phase held through the first's wait states and taken at the edge that ends its data phase: a write then a read of ``COMMAND_ARG0``, a read of it then a write of ``COMMAND_ARG1``, two ``LAG_MASK`` writes, two ``LAG_MASK`` reads, and a refused write to ``FREE_COUNT`` then a read of ``CONTROL`` (commit 5325061).
 They pass on the current RTL (``bench_chained``), and they reach that branch: top branch coverage rose from 97.14% (611 of 629) to 97.30% (612 of 629) with lines unchanged at 97.99% (``cov_chained``).
 With the branch's condition taken out of a copy of the RTL (``end else if (!acknowledge_synced) begin`` made ``end else begin``, so that the slave raises a new request while the old acknowledge stands), the ``registers`` run fails: "COMMAND_ARG1 after a chained write reads 0 (0), expected ab (171)".
+
+``signoff run signoff/epm_top.toml --only lock,design,bench,coverage,mutants -j 1`` on commit 5325061 (``function_top_chained``, beside the top's route) passes every group: coverage 97.99% of lines and 97.30% of branches, mutants 28 of 30 and 17 of 20 in control logic, with the same five survivors as before (3, 15, 93, 101 and 106); the run on commit 5c7be96, before the pipelined transfers, had the same figures but for 97.14% of branches.
+The slice's bench is unchanged, so its figures stand at those of ``signoff_slice_2``.

@@ -32,8 +32,8 @@ The top's layout figures are of the RTL before commit 4aeadc2; the bench, covera
 | static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS; top 0.62% VDD and 0.64% VSS (sign-off) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
 | cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 47,536 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `top_port_hold`, 93ed01a |
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96; the flush of the routed top passes all 117 chains, the slices' included | `slice_pending_depth`; `top_route_trial`; `top_signoff`, f1d21fa |
-| coverage | 90% lines and branches | top 97.6% and 96.8%; slice 98.8% and 97.9% | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
-| mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | sign-off function runs `function_top_counter` and `function_slice_counter`, 568a377 (`runs/top_port_hold.rst`) |
+| coverage | 90% lines and branches | top 98.0% and 97.3%; slice 98.8% and 97.9% | top: sign-off function run `function_top_chained`, 5325061 (`runs/ahb_crossing_reset.rst`); slice: whole sign-off run `signoff_slice_2`, 9a032bb (`runs/ahb_crossing_reset.rst`) |
+| mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | top: `function_top_chained`, 5325061; slice: `signoff_slice_2`, 9a032bb (`runs/ahb_crossing_reset.rst`) |
 | DRC, LVS | the kit's decks | slice passes both (sign-off); top passes both (sign-off: no DRC marker in the 520 of 2,600 windows that the deck ran, 258 rules; LVS by trace, 0 shorts and 0 opens) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
 
 The setup, hold, clock offset and static IR drop figures are estimates, since they rest on a typical-only SRAM model (the macros' timing views, and for IR their estimated power).
