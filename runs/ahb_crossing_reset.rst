@@ -126,3 +126,55 @@ With the branch's condition taken out of a copy of the RTL (``end else if (!ackn
 
 ``signoff run signoff/epm_top.toml --only lock,design,bench,coverage,mutants -j 1`` on commit 5325061 (``function_top_chained``, beside the top's route) passes every group: coverage 97.99% of lines and 97.30% of branches, mutants 28 of 30 and 17 of 20 in control logic, with the same five survivors as before (3, 15, 93, 101 and 106); the run on commit 5c7be96, before the pipelined transfers, had the same figures but for 97.14% of branches.
 The slice's bench is unchanged, so its figures stand at those of ``signoff_slice_2``.
+
+ECO stage and final stage of the current layout
+-----------------------------------------------
+
+Flow of commit bc1b33d (``make build/epm_top/8_eco.odb``, then ``make top-route``, ``SLICE_DB=build/epm_slice/9_final.odb``), from 12:20.
+The clock balance on the second stage's extracted wires found the slices' registers -21.2 to +78.3 ps from the strip's mean at SS and FF and, with 29 cells added or taken out, left them at -1.2 to +23.1 ps at SS and -6.2 to +17.7 ps at FF.
+The timing ECO with the port hold margin (``flow/epm_top/eco_port_hold.sdc``) then read setup +10.6 ps at SS and hold +1.9 ps at FF against its margins and added 124 hold buffers (248 nets to route).
+
+.. list-table:: Route session of the ECO stage, 14 threads, peak 31.2 GB
+   :header-rows: 1
+
+   * - Pass
+     - Minutes
+     - Violations after it
+   * - INCR (router's pass 0 parameters)
+     - 60.8
+     - 1,100
+   * - repair, router's pass 3
+     - 54.5
+     - 353
+   * - repair, pass 4
+     - 16.8
+     - 102
+   * - repair, pass 5
+     - 12.3
+     - 19
+   * - repair, pass 6
+     - 9.5
+     - 5
+   * - repair, pass 7
+     - 8.6
+     - 5
+   * - repair, pass 8
+     - 21.2
+     - 0
+
+The route ended with no violation, 638,264 um of wire and 568,038 vias.
+The final stage (``9_final.odb``, GDS and picture ``top_crossing_mend.png``) read setup +10.8 ps and hold +36.2 ps at SS, and hold +11.3 ps at FF, on the extracted wires with the slices' views; 49,116 cells without taps and fill.
+
+Checks on that final database:
+
+* ``make scan-flush-top`` passes: 117 chains, 433 shifts.
+* ``make targets``: utilization, SLVT share (slice 8.8%, top 9.3%), M6 reservation and gaps pass; the top's cells, 49,202 placed, are over the ceiling of 32,000 (``signoff/pending``); the IR share fails, since it reads the sign-off reports of both levels and none stands in this build folder.
+* ``make flat-timing`` fails at SS, where FF had not finished when this was written.
+  First, "5 drivers without parasitics": ``hold11168``, ``hold11194``, ``hold11209``, ``hold11217`` and ``hold11237``, hold buffers of the ECO stage at the ``ig_port``, ``ig_ecid`` and ``scan_in`` ports.
+  Their output nets have neither wires nor global-route guides in the ECO stage's database: the incremental global route rerouted 242 of the 248 nets that the ECO listed, and the router, which routes only nets with guides, left these five unrouted without counting a violation.
+  Second, setup at SS misses by 19.7 ps (TNS -318.1 ps), on paths from ``eg_src_ecid`` ports into slices 2 and 3 through three of the port hold margin's buffers at the top and the slice's own hold buffers; hold at SS passes (+35.4 ps), and the slices' clocks lie -6.4 to +22.3 ps from the strip's mean at SS.
+  The timing by the slices' views, as in the ECO and the final stage, reads +10.8 ps on the same database; the earlier layout's port hold stage had left flat setup at +11.0 ps.
+
+The final stage now stops on any net of two or more pins without a wire (``flow/epm_top/check_routed.tcl``); on the ECO stage's database it fails naming the five nets.
+A route fix stage (``8_fix.odb``) between the ECO stage and the final stage runs the timing ECO with every net that has neither wire nor guides disconnected and connected again inside the incremental global route (``flow/epm_top/eco_open_nets.tcl``), so that the global router gives it guides, and then one route session.
+It was not run through in this working session, and nothing yet mends the flat setup miss.

@@ -2,8 +2,10 @@ source flow/lib/platform.tcl
 source flow/lib/timing.tcl
 source flow/epm_slice/figures.tcl
 
-read_db build/epm_top/8_eco.odb
+read_db build/epm_top/8_fix.odb
 set block [ord::get_db_block]
+source flow/epm_top/check_routed.tcl
+check_routed $block
 
 # fill, in each flavour
 set fillers {}

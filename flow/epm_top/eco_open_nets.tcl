@@ -1,0 +1,35 @@
+# The timing ECO (flow/epm_top/eco.tcl) for the route fix stage (8_fix): nets of two or more pins
+# that have neither a wire nor global-route guides get both. The ECO stage's timing ECO left five
+# new hold-buffer nets without guides, and the router, which routes only nets with guides, left
+# them open with no violation counted (run record "AHB crossing at a core reset"). Just before
+# the incremental global route ends, each such net has its pins disconnected and connected again,
+# which puts it on the global router's list of changed nets. eco.tcl itself is left as the
+# earlier stages read it, so that none of them starts again.
+proc eco_open_nets {command op} {
+  if {[lsearch -exact $command -end_incremental] < 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "eco: [$net getName] had neither wire nor guides, its pins connected again"
+    incr touched
+  }
+  puts "eco: $touched nets without wire or guides"
+}
+trace add execution global_route enter eco_open_nets
+source flow/epm_top/eco.tcl

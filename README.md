@@ -10,14 +10,14 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 The picture is the slice with its fill, as `signoff run` passed it, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
 The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`); the top of the current RTL is not laid out yet, and `signoff/pending` says so too. The slice's RTL is unchanged.
+**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`). The top of the current RTL is laid out to a final database and GDS (flow of commit bc1b33d), but five nets that its ECO stage added are unrouted and flat timing misses setup at SS by 19.7 ps on input-port paths into slices 2 and 3, so its route fix stage, flat timing and whole sign-off run are still to come; `signoff/pending` says so too. The slice's RTL is unchanged.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 9a032bb, the last commit that changed it, which limits the crossing's `answer_held` assertion to the cycles that hold an answer; commit 4aeadc2 before it mends the AHB crossing at a core reset. Each message names the failing test that called for it (the slice's gate-level runs from an all-ones start, and the `core_reset` run's short-reset sweep). A later RTL change names the report, review or failing test that calls for it in its commit.
 
 ## Targets
 
 Each figure names the run record in `runs/` that made it, or the sign-off run, with the commit of the sources it was made from.
-The top's layout figures are of the RTL before commit 4aeadc2; the bench, coverage and mutant figures are of the current RTL and bench.
+The top's sign-off and flat timing figures are of the layout of the RTL before commit 4aeadc2, and the top's cell count and SLVT share of the current layout's final database (`ahb_crossing_reset`, flow of bc1b33d, not yet signed off); the bench, coverage and mutant figures are of the current RTL and bench.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -28,9 +28,9 @@ The top's layout figures are of the RTL before commit 4aeadc2; the bench, covera
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
 | slice utilization | 52% | 51.5% on the 112.32 by 224.64 um outline, routed (12,797 of 24,869 um2) | `slice_signoff_3`, d9a6e8f |
-| SLVT share | at most 32% of cells | slice 8.8% routed; top 9.1% routed (own check) | `clean_build_2`, aed7c39; `top_port_hold`, 93ed01a |
+| SLVT share | at most 32% of cells | slice 8.8% routed; top 9.3% routed (own check) | `clean_build_2`, aed7c39; `ahb_crossing_reset`, bc1b33d |
 | static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS; top 0.62% VDD and 0.64% VSS (sign-off) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
-| cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 47,536 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `top_port_hold`, 93ed01a |
+| cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 49,202 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `ahb_crossing_reset`, bc1b33d |
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96; the flush of the routed top passes all 117 chains, the slices' included | `slice_pending_depth`; `top_route_trial`; `top_signoff`, f1d21fa |
 | coverage | 90% lines and branches | top 98.0% and 97.3%; slice 98.8% and 97.9% | top: sign-off function run `function_top_chained`, 5325061 (`runs/ahb_crossing_reset.rst`); slice: whole sign-off run `signoff_slice_2`, 9a032bb (`runs/ahb_crossing_reset.rst`) |
 | mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | top: `function_top_chained`, 5325061; slice: `signoff_slice_2`, 9a032bb (`runs/ahb_crossing_reset.rst`) |
@@ -64,9 +64,9 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
-- the top of the current RTL: commit 4aeadc2 changes the AHB crossing (`runs/ahb_crossing_reset.rst`), so the top is being laid out again from synthesis, to be followed by its whole sign-off, flat timing, the scan flush and our own target checks. On this machine, whose build folder started empty, the slice was rebuilt with its earlier figures, and the top's flow on the current RTL reached global route with no overflow, setup +15.3 ps at SS and hold +14.9 ps at FF, and its first detailed-route stage ended with 421 violations after four passes (343 in `runs/clean_build_2.rst`); its second stage was running when this was written.
+- the top of the current RTL (`runs/ahb_crossing_reset.rst`): laid out again from synthesis with the flow of commit bc1b33d, its route ended with no violation, and its final database reads setup +10.8 ps at SS and hold +11.3 ps at FF by the slices' views (49,202 cells, 638,264 um of wire). Five nets that the ECO stage's timing ECO added (hold buffers at input ports) got no global-route guides, so the router left them unrouted without counting a violation; flat timing found them (drivers without parasitics) and misses setup at SS by 19.7 ps (TNS -318.1 ps) on paths from the `eg_src_ecid` ports into slices 2 and 3 through the port hold margin's buffers. The final stage now stops on a net without a wire (`flow/epm_top/check_routed.tcl`, seen to fail on this database), and the fix stage's ECO (`flow/epm_top/eco_open_nets.tcl`) is written but not yet run through its route; the flat setup miss has no fix yet. Its whole sign-off run, flat timing, scan flush and target checks follow.
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
-- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the top's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000
+- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the earlier layout's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000; on the current layout's final database utilization, SLVT share (9.3%), reservation and gaps pass, its cells (49,202) are over the ceiling, and the IR share fails because no sign-off report of either level stands in this build folder
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports); slice 23 and 110 for the same reasons. The expiring-report counter's upper half (top 29, slice 93) is now caught: the top's `tables` run and the slice bench's new `counter` run send more than 65,536 reports, check the count exactly and then that a core reset clears it, which took the top's `tables` run from about 44,000 to 434,000 cycles
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
@@ -92,7 +92,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and its repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. The ECO stage's timing ECO takes a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and its route session runs up to six repair passes; the final stage takes its database. The layout of the RTL before the AHB crossing's mend took two more stages after the ECO stage, a last route ECO (`8_fix.odb`, for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and a port hold stage (`8_hold.odb`) with that margin; the current layout does not need them, and they stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads and which runs as part of `flow/epm_top/top.mk` at commit 93ed01a.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and its repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. The ECO stage's timing ECO takes a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and its route session runs up to six repair passes. The route fix stage (`8_fix.odb`) runs the timing ECO again with every net that has neither a wire nor global-route guides put on the global router's list (`flow/epm_top/eco_open_nets.tcl`), since the router skips such a net without counting a violation, and routes in one session; the final stage takes its database and stops on any net of two or more pins without a wire (`flow/epm_top/check_routed.tcl`). The layout of the RTL before the AHB crossing's mend took two other stages after the ECO stage, a last route ECO (also `8_fix.odb`, for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and a port hold stage (`8_hold.odb`) with that margin; the current layout does not need them, and they stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads and which runs as part of `flow/epm_top/top.mk` at commit 93ed01a.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
