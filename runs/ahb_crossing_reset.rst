@@ -169,12 +169,14 @@ Checks on that final database:
 
 * ``make scan-flush-top`` passes: 117 chains, 433 shifts.
 * ``make targets``: utilization, SLVT share (slice 8.8%, top 9.3%), M6 reservation and gaps pass; the top's cells, 49,202 placed, are over the ceiling of 32,000 (``signoff/pending``); the IR share fails, since it reads the sign-off reports of both levels and none stands in this build folder.
-* ``make flat-timing`` fails at SS, where FF had not finished when this was written.
-  First, "5 drivers without parasitics": ``hold11168``, ``hold11194``, ``hold11209``, ``hold11217`` and ``hold11237``, hold buffers of the ECO stage at the ``ig_port``, ``ig_ecid`` and ``scan_in`` ports.
+* ``make flat-timing`` fails at both corners. At FF only for the unannotated drivers below: setup +291.0 ps, hold +4.3 ps.
+  At SS, first, "5 drivers without parasitics": ``hold11168``, ``hold11194``, ``hold11209``, ``hold11217`` and ``hold11237``, hold buffers of the ECO stage at the ``ig_port``, ``ig_ecid`` and ``scan_in`` ports.
   Their output nets have neither wires nor global-route guides in the ECO stage's database: the incremental global route rerouted 242 of the 248 nets that the ECO listed, and the router, which routes only nets with guides, left these five unrouted without counting a violation.
   Second, setup at SS misses by 19.7 ps (TNS -318.1 ps), on paths from ``eg_src_ecid`` ports into slices 2 and 3 through three of the port hold margin's buffers at the top and the slice's own hold buffers; hold at SS passes (+35.4 ps), and the slices' clocks lie -6.4 to +22.3 ps from the strip's mean at SS.
   The timing by the slices' views, as in the ECO and the final stage, reads +10.8 ps on the same database; the earlier layout's port hold stage had left flat setup at +11.0 ps.
 
 The final stage now stops on any net of two or more pins without a wire (``flow/epm_top/check_routed.tcl``); on the ECO stage's database it fails naming the five nets.
 A route fix stage (``8_fix.odb``) between the ECO stage and the final stage runs the timing ECO with every net that has neither wire nor guides disconnected and connected again inside the incremental global route (``flow/epm_top/eco_open_nets.tcl``), so that the global router gives it guides, and then one route session.
-It was not run through in this working session, and nothing yet mends the flat setup miss.
+A trial of that stage's ECO on the ECO stage's database (outside the build folder) found nothing to repair, and the global route that ``flow/epm_top/route_open.tcl`` runs at the start of each ECO session, which routes the nets without wires, routed the five nets there ("Routed nets: 5"), so that the hook found no net left without guides; its unrouted database was written, but its route session was not run.
+Why the ECO stage's incremental global route skipped those five of its 248 nets was not found; the resizer adds its buffers before that route begins, and the global router takes a net as changed only from the edits that it sees after.
+The stage was not run through in this working session, and nothing yet mends the flat setup miss.

@@ -1,8 +1,12 @@
 # The timing ECO (flow/epm_top/eco.tcl) for the route fix stage (8_fix): nets of two or more pins
 # that have neither a wire nor global-route guides get both. The ECO stage's timing ECO left five
-# new hold-buffer nets without guides, and the router, which routes only nets with guides, left
-# them open with no violation counted (run record "AHB crossing at a core reset"). Just before
-# the incremental global route ends, each such net has its pins disconnected and connected again,
+# new hold-buffer nets without guides (its incremental global route rerouted 242 of the 248 nets
+# that it listed), and the router, which routes only nets with guides, left them open with no
+# violation counted (run record "AHB crossing at a core reset"). On such a database the global
+# route that flow/epm_top/route_open.tcl runs at the start of the session gives guides to every
+# net without wires (a trial of this stage's ECO on the ECO stage's database: 5 nets routed
+# there). For nets that this session's own repair adds, each net still without a wire or guides
+# just before the incremental global route ends has its pins disconnected and connected again,
 # which puts it on the global router's list of changed nets. eco.tcl itself is left as the
 # earlier stages read it, so that none of them starts again.
 proc eco_open_nets {command op} {
