@@ -174,6 +174,7 @@ Checks on that final database:
   Their output nets have neither wires nor global-route guides in the ECO stage's database: the incremental global route rerouted 242 of the 248 nets that the ECO listed, and the router, which routes only nets with guides, left these five unrouted without counting a violation.
   Second, setup at SS misses by 19.7 ps (TNS -318.1 ps), on paths from ``eg_src_ecid`` ports into slices 2 and 3 through three of the port hold margin's buffers at the top and the slice's own hold buffers; hold at SS passes (+35.4 ps), and the slices' clocks lie -6.4 to +22.3 ps from the strip's mean at SS.
   The timing by the slices' views, as in the ECO and the final stage, reads +10.8 ps on the same database; the earlier layout's port hold stage had left flat setup at +11.0 ps.
+  In the worst path the ports' launch is the clock arrival at the register that the SDC chose as nearest the mean clock arrival (``at_mean_arrival``), ``u_slice_3/u_learn_queue.key[6][24]``, at 1,030.8 ps, while the same run gives 956.7 ps as the mean arrival of slice 3's registers and 957.3 ps as the strip's; why the choice falls on a register about 74 ps after those means was not found in this working session.
 
 The final stage now stops on any net of two or more pins without a wire (``flow/epm_top/check_routed.tcl``); on the ECO stage's database it fails naming the five nets.
 A route fix stage (``8_fix.odb``) between the ECO stage and the final stage runs the timing ECO with every net that has neither wire nor guides disconnected and connected again inside the incremental global route (``flow/epm_top/eco_open_nets.tcl``), so that the global router gives it guides, and then one route session.

@@ -64,7 +64,7 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
-- the top of the current RTL (`runs/ahb_crossing_reset.rst`): laid out again from synthesis with the flow of commit bc1b33d, its route ended with no violation, and its final database reads setup +10.8 ps at SS and hold +11.3 ps at FF by the slices' views (49,202 cells, 638,264 um of wire). Five nets that the ECO stage's timing ECO added (hold buffers at input ports) got no global-route guides, so the router left them unrouted without counting a violation; flat timing found them (drivers without parasitics) and misses setup at SS by 19.7 ps (TNS -318.1 ps) on paths from the `eg_src_ecid` ports into slices 2 and 3 through the port hold margin's buffers. The final stage now stops on a net without a wire (`flow/epm_top/check_routed.tcl`, seen to fail on this database), and the fix stage's ECO (`flow/epm_top/eco_open_nets.tcl`) is written but not yet run through its route; the flat setup miss has no fix yet. Its whole sign-off run, flat timing, scan flush and target checks follow.
+- the top of the current RTL (`runs/ahb_crossing_reset.rst`): laid out again from synthesis with the flow of commit bc1b33d, its route ended with no violation, and its final database reads setup +10.8 ps at SS and hold +11.3 ps at FF by the slices' views (49,202 cells, 638,264 um of wire). Five nets that the ECO stage's timing ECO added (hold buffers at input ports) got no global-route guides, so the router left them unrouted without counting a violation; flat timing found them (drivers without parasitics) and misses setup at SS by 19.7 ps (TNS -318.1 ps) on paths from the `eg_src_ecid` ports into slices 2 and 3 through the port hold margin's buffers. The final stage now stops on a net without a wire (`flow/epm_top/check_routed.tcl`, seen to fail on this database), and the fix stage's ECO (`flow/epm_top/eco_open_nets.tcl`) is written but not yet run through its route; the flat setup miss has no fix yet, and its launch reference, the register that the SDC takes as nearest the mean clock arrival, arrives about 74 ps after the mean in flat timing, a choice not yet explained. Its whole sign-off run, flat timing, scan flush and target checks follow.
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
 - our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the earlier layout's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000; on the current layout's final database utilization, SLVT share (9.3%), reservation and gaps pass, its cells (49,202) are over the ceiling, and the IR share fails because no sign-off report of either level stands in this build folder
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
