@@ -45,7 +45,7 @@ Closed:
 - the whole RTL of both levels at full size: 8 slices of 7 macros, 56 macros in all
 - the bench: twelve runs from the specification at the top and one at the slice's own ports, with the throughput and latency figures
 - bench, coverage and mutants at both levels
-- the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`): the core side alone decides each raised request and keeps a held answer through its reset; the `core_reset` run's short-reset sweep and the `answer_held` assertion each fail on the earlier RTL and pass on the current one; `fabric_rst_n` is timed in shift and the flow's mode and held by case analysis in capture
+- the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`): the core side alone decides each raised request and keeps a held answer through its reset; the `core_reset` run's short-reset sweep and the `answer_held` assertion each fail on the earlier RTL and pass on the current one; `fabric_rst_n` is timed in shift and the flow's mode and held by case analysis in capture; the sweep now meets the two clocks at eight phases, and the `registers` run sends pipelined AHB transfers, which reach the slave's wait for a previous acknowledge (each seen to fail on the earlier or a mutated RTL)
 - the slice from RTL to GDS on its derived outline: `SIGNOFF PASS epm_slice` with every group passing, its figures in `runs/signoff.csv` (`runs/slice_signoff_3.rst`); the scan flush of the final database of `slice_signoff_2` passed (12 chains)
 - the slice rebuilt by `make signoff` from an empty build folder on another machine: every stage repeated its figures exactly (29,738 cells, 256,495 um of wire, setup +11.0 ps, hold +4.5 ps), and its sign-off ended `SIGNOFF PASS epm_slice` again (`runs/clean_build.rst`); a second rebuild on another new machine repeated them once more and passed again (`runs/clean_build_2.rst`)
 - the slice's hand-off views from its final database (`make handoff-slice`): GDS, abstract, pin order, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode (`runs/clean_build_2.rst`)
