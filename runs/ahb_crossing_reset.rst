@@ -181,3 +181,5 @@ A route fix stage (``8_fix.odb``) between the ECO stage and the final stage runs
 A trial of that stage's ECO on the ECO stage's database (outside the build folder) found nothing to repair, and the global route that ``flow/epm_top/route_open.tcl`` runs at the start of each ECO session, which routes the nets without wires, routed the five nets there ("Routed nets: 5"), so that the hook found no net left without guides; its unrouted database was written, but its route session was not run.
 Why the ECO stage's incremental global route skipped those five of its 248 nets was not found; the resizer adds its buffers before that route begins, and the global router takes a net as changed only from the edits that it sees after.
 The stage was not run through in this working session, and nothing yet mends the flat setup miss.
+
+``.ci/run`` on a clean clone of commit 21d5b04 (empty ``HOME``, the machine otherwise idle) passed in about 17 minutes: the function groups of both levels (top coverage 98.0% and 97.3%, mutants caught as above), the slice through placement with its floorplan check, the early sign-off of both levels and the project's own checks.
