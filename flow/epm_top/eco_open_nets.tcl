@@ -7,8 +7,10 @@
 # net without wires (a trial of this stage's ECO on the ECO stage's database: 5 nets routed
 # there). For nets that this session's own repair adds, each net still without a wire or guides
 # just before the incremental global route ends has its pins disconnected and connected again,
-# which puts it on the global router's list of changed nets. eco.tcl itself is left as the
-# earlier stages read it, so that none of them starts again.
+# which puts it on the global router's list of changed nets. The ECO runs through
+# flow/epm_top/eco_port_hold.tcl, so that it reads the margins of the SDC named in ECO_SDC
+# (flow/epm_top/eco_port_margin.sdc). eco.tcl and eco_port_hold.tcl are left as the earlier
+# stages read them, so that none of them starts again.
 proc eco_open_nets {command op} {
   if {[lsearch -exact $command -end_incremental] < 0} {
     return
@@ -36,4 +38,4 @@ proc eco_open_nets {command op} {
   puts "eco: $touched nets without wire or guides"
 }
 trace add execution global_route enter eco_open_nets
-source flow/epm_top/eco.tcl
+source flow/epm_top/eco_port_hold.tcl

@@ -153,14 +153,16 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
 
 # The route fix stage, on the ECO stage's routed database: the timing ECO again, with every net of
 # two or more pins that has neither a wire nor global-route guides put on the global router's
-# list of changed nets (flow/epm_top/eco_open_nets.tcl), then one route session, the INCR pass and
+# list of changed nets (flow/epm_top/eco_open_nets.tcl) and with setup and hold margins on the
+# paths from the input ports into the slices (flow/epm_top/eco_port_margin.sdc), which flat
+# timing needs where the views' timing does not, then one route session, the INCR pass and
 # up to six repair passes. The router routes only nets with guides and counts no violation for one
 # without, and the ECO stage of the current layout left five such nets (run record "AHB crossing
 # at a core reset"). The earlier layout's stage of the same name is in flow/epm_top/earlier_layout.mk.
-$(TOP)/8_fix.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/eco_open_nets.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/8_fix.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/eco_port_hold.tcl flow/epm_top/eco_port_hold.sdc flow/epm_top/eco_port_margin.sdc flow/epm_top/eco_open_nets.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/8_fix.odb: $(TOP)/8_fix.inputs
 	rm -f $(TOP)/8_fix_unrouted.odb
-	ECO_IN=$(TOP)/8_eco.odb ECO_OUT=$(TOP)/8_fix.odb ECO_REROUTE=/dev/null \
+	ECO_IN=$(TOP)/8_eco.odb ECO_OUT=$(TOP)/8_fix.odb ECO_REROUTE=/dev/null ECO_SDC=flow/epm_top/eco_port_margin.sdc \
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/eco_open_nets.tcl > $(TOP)/8_fix_eco.log
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_fix_eco.log
 	ROUTE_STEM=$(TOP)/8_fix ROUTE_FIRST=0 ROUTE_LAST=6 \
