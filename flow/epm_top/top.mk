@@ -169,6 +169,20 @@ $(TOP)/8_fix.odb: $(TOP)/8_fix.inputs
 	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_fix_route.log
 	@grep -E '^route pass' $(TOP)/8_fix_route.log
 
+# The open-net route stage, on the route fix stage's routed database: a global route of the nets
+# that have no wire, with no timing repair, and a stop unless each of them then has guides
+# (flow/epm_top/route_open_nets.tcl), then one route session, the INCR pass and up to six repair
+# passes. The route fix stage's incremental global route left 18 of the 74 nets of its new hold
+# buffers without guides (run record "AHB crossing at a core reset").
+$(TOP)/8_open.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/route_open_nets.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl constraints/epm_top.sdc
+$(TOP)/8_open.odb: $(TOP)/8_open.inputs
+	rm -f $(TOP)/8_open_unrouted.odb
+	OPEN_IN=$(TOP)/8_fix.odb OPEN_STEM=$(TOP)/8_open $(TOP_ROUTE_OPENROAD) flow/epm_top/route_open_nets.tcl > $(TOP)/8_open_global.log
+	@grep -E '^open' $(TOP)/8_open_global.log
+	ROUTE_STEM=$(TOP)/8_open ROUTE_FIRST=0 ROUTE_LAST=6 \
+	  $(TOP_ROUTE_OPENROAD) flow/epm_top/route_steps.tcl > $(TOP)/8_open_route.log
+	@grep -E '^route pass' $(TOP)/8_open_route.log
+
 # The timing ECO alone on the second stage's database, for trials.
 .PHONY: top-eco
 top-eco: $(TOP)/8_detail_route.odb
@@ -177,7 +191,7 @@ top-eco: $(TOP)/8_detail_route.odb
 	@grep -E '^(eco|(SS|FF) (max|min))' $(TOP)/8_eco_trial.log
 
 # top: fill, final database, netlist, parasitics and GDS with the routed slice inside
-$(TOP)/9_final.inputs: $(TOP)/8_fix.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/check_routed.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
+$(TOP)/9_final.inputs: $(TOP)/8_open.odb $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/final.tcl flow/epm_top/check_routed.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/9_final.odb: $(TOP)/9_final.inputs
 	$(TOP_OPENROAD) flow/epm_top/final.tcl > $(TOP)/9_final.log
 	@grep -E '^((SS|FF) (max|min)|cells)' $(TOP)/9_final.log
