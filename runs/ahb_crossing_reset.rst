@@ -183,3 +183,44 @@ Why the ECO stage's incremental global route skipped those five of its 248 nets 
 The stage was not run through in this working session, and nothing yet mends the flat setup miss.
 
 ``.ci/run`` on a clean clone of commit 21d5b04 (empty ``HOME``, the machine otherwise idle) passed in about 17 minutes: the function groups of both levels (top coverage 98.0% and 97.3%, mutants caught as above), the slice through placement with its floorplan check, the early sign-off of both levels and the project's own checks.
+
+The flat setup miss, the route fix stage and the open-net route stage
+----------------------------------------------------------------------
+
+The flat setup miss of the final database of flow bc1b33d was measured outside the build folder, with the flat timing's own loading (every slice copy's netlist and parasitics) and again with the slices' views, listing the paths from the slices' data ports below 60 ps of slack.
+At SS, 38 paths miss flat, all from egress ports into slices 2 and 3 (worst -19.7 ps); by the views the same paths have +15.1 to +32.9 ps, so each is 31.9 to 36.1 ps worse flat, while at FF they keep 35 to 42 ps of hold flat (50 to 57 ps by the views).
+The cause of that gap is in the derates: the SDC's 5% early and late derates act flat on each slice's own clock tree (about 275 to 300 ps from the slice's clock pin to its registers) and on its input paths (about 300 ps of the slice's hold buffers), while the slices' timing views are written under ``flow/epm_top/slice_views.sdc``, which sets no derate, so that their arcs carry none.
+The launch reference that had seemed to fall 74 ps late is the same effect: ``at_mean_arrival`` ranks the registers by the midpoint of their early and late clock arrivals, and ``u_slice_3/u_learn_queue.key[6][24]`` lies near the mean by that midpoint, while a setup path launches at its late arrival, 1,030.8 ps at SS, and captures at the slice register's early arrival.
+The same gap, smaller, is what the port hold margin answers at FF.
+
+So the route fix stage's timing ECO reads ``flow/epm_top/eco_port_margin.sdc`` (commit ebd7a77): the port hold margin of ``eco_port_hold.sdc`` and 40 ps more on the maximum input delay of the ingress and egress data ports, which with the ECO's 5 ps setup margin asks the views for 45 ps on those paths, at least 8.9 ps flat by the gaps above.
+On the ECO stage's database that ECO read setup -15.4 ps (TNS -213.3 ps) and hold +36.2 ps at SS, hold +5.6 ps at FF with the margins; 62 threshold swaps on 43 endpoints took setup to +5.0 ps, then 74 hold buffers took hold past its 8 ps margin, 148 nets to route again (74 with wires), and 49,190 cells without taps and fill.
+The hook of ``flow/epm_top/eco_open_nets.tcl`` found all 74 new nets without wire or guides just before the incremental global route ended and connected their pins again; the session's opening global route had given the five nets that the ECO stage left open their guides.
+The route session (14 threads, peak 29.2 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations
+   * - INCR
+     - 53.7
+     - 447
+   * - repair, pass 3
+     - 59.8
+     - 30
+   * - repair, pass 4
+     - 12.5
+     - 2
+   * - repair, pass 5
+     - 4.5
+     - 2
+   * - repair, pass 6
+     - 12.0
+     - 0
+
+It ended with 638,319 um of wire and 568,635 vias and no violation, but the final stage's check stopped on 18 nets without a wire, all of them nets of the ECO's new hold buffers: in the stage's unrouted database they have no guides, while the other 56 have.
+The 18 and the 56 look alike (two pins each, buffers of the same sizes, spans of 363 to 501 database units against 339 to 501); why the incremental global route gave guides to some nets on its list and not to others was not found.
+
+The open-net route stage (``8_open.odb``, ``flow/epm_top/route_open_nets.tcl``, commit f6ef1c2) therefore follows the route fix stage and comes before the final stage: it runs no timing repair, lists the nets of two or more pins without a wire, runs the global route of ``flow/epm_top/route_open.tcl``, which on a routed database routes the nets without wires ("Routed nets: 18"), stops unless each of them then has guides, and routes in a session of its own.

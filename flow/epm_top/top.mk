@@ -158,7 +158,9 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.inputs
 # timing needs where the views' timing does not, then one route session, the INCR pass and
 # up to six repair passes. The router routes only nets with guides and counts no violation for one
 # without, and the ECO stage of the current layout left five such nets (run record "AHB crossing
-# at a core reset"). The earlier layout's stage of the same name is in flow/epm_top/earlier_layout.mk.
+# at a core reset"); on this layout the stage's own ECO added 74 hold buffers, and its incremental
+# global route gave guides to 56 of their nets, so the open-net route stage follows. The earlier
+# layout's stage of the same name is in flow/epm_top/earlier_layout.mk.
 $(TOP)/8_fix.inputs: $(TOP)/8_eco.odb $(VIEWS)/epm_slice_open.lef $(VIEWS)/epm_slice_SS.lib $(VIEWS)/epm_slice_FF.lib $(LIBRARY) flow/epm_slice/figures.tcl flow/epm_top/route_open.tcl flow/epm_top/eco.tcl flow/epm_top/eco_port_hold.tcl flow/epm_top/eco_port_hold.sdc flow/epm_top/eco_port_margin.sdc flow/epm_top/eco_open_nets.tcl flow/epm_top/drt_steps.tcl flow/epm_top/route_steps.tcl flow/epm_top/net_names.tcl constraints/epm_top.sdc
 $(TOP)/8_fix.odb: $(TOP)/8_fix.inputs
 	rm -f $(TOP)/8_fix_unrouted.odb

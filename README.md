@@ -92,7 +92,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and its repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. The ECO stage's timing ECO takes a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and its route session runs up to six repair passes. The route fix stage (`8_fix.odb`) runs the timing ECO again with every net that has neither a wire nor global-route guides put on the global router's list (`flow/epm_top/eco_open_nets.tcl`), since the router skips such a net without counting a violation, and routes in one session; the final stage takes its database and stops on any net of two or more pins without a wire (`flow/epm_top/check_routed.tcl`). The layout of the RTL before the AHB crossing's mend took two other stages after the ECO stage, a last route ECO (also `8_fix.odb`, for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and a port hold stage (`8_hold.odb`) with that margin; the current layout does not need them, and they stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads and which runs as part of `flow/epm_top/top.mk` at commit 93ed01a.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and its repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. The ECO stage's timing ECO takes a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and its route session runs up to six repair passes. The route fix stage (`8_fix.odb`) runs the timing ECO again with every net that has neither a wire nor global-route guides put on the global router's list (`flow/epm_top/eco_open_nets.tcl`), since the router skips such a net without counting a violation, and with a setup margin of 40 ps beside the hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_margin.sdc`), since flat timing finds those paths 32 to 36 ps worse at SS than the slices' views, which carry no derate; it routes in one session. The open-net route stage (`8_open.odb`, `flow/epm_top/route_open_nets.tcl`) then runs a global route of the nets still without a wire, with no timing repair, stops unless each of them has guides, and routes in one session; the final stage takes its database and stops on any net of two or more pins without a wire (`flow/epm_top/check_routed.tcl`). The layout of the RTL before the AHB crossing's mend took two other stages after the ECO stage, a last route ECO (also `8_fix.odb`, for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and a port hold stage (`8_hold.odb`) with that margin; the current layout does not need them, and they stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads and which runs as part of `flow/epm_top/top.mk` at commit 93ed01a.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
