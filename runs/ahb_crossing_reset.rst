@@ -224,3 +224,4 @@ It ended with 638,319 um of wire and 568,635 vias and no violation, but the fina
 The 18 and the 56 look alike (two pins each, buffers of the same sizes, spans of 363 to 501 database units against 339 to 501); why the incremental global route gave guides to some nets on its list and not to others was not found.
 
 The open-net route stage (``8_open.odb``, ``flow/epm_top/route_open_nets.tcl``, commit f6ef1c2) therefore follows the route fix stage and comes before the final stage: it runs no timing repair, lists the nets of two or more pins without a wire, runs the global route of ``flow/epm_top/route_open.tcl``, which on a routed database routes the nets without wires ("Routed nets: 18"), stops unless each of them then has guides, and routes in a session of its own.
+Its INCR pass (14 threads) took about 57 minutes and counted 367 violations over the whole die; its repair passes were running when this record was written.
