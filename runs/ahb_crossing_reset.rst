@@ -224,4 +224,39 @@ It ended with 638,319 um of wire and 568,635 vias and no violation, but the fina
 The 18 and the 56 look alike (two pins each, buffers of the same sizes, spans of 363 to 501 database units against 339 to 501); why the incremental global route gave guides to some nets on its list and not to others was not found.
 
 The open-net route stage (``8_open.odb``, ``flow/epm_top/route_open_nets.tcl``, commit f6ef1c2) therefore follows the route fix stage and comes before the final stage: it runs no timing repair, lists the nets of two or more pins without a wire, runs the global route of ``flow/epm_top/route_open.tcl``, which on a routed database routes the nets without wires ("Routed nets: 18"), stops unless each of them then has guides, and routes in a session of its own.
-Its INCR pass (14 threads) took about 57 minutes and counted 367 violations over the whole die; its repair passes were running when this record was written.
+The stage began at 19:46 and its route session (14 threads, peak 30.9 GB) ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations
+   * - INCR
+     - 53.0
+     - 367
+   * - repair, pass 3
+     - 60.8
+     - 11
+   * - repair, pass 4
+     - 7.3
+     - 1
+   * - repair, pass 5
+     - 2.4
+     - 1
+   * - repair, pass 6
+     - 13.0
+     - 0
+
+It ended with no violation, 638,344 um of wire and 568,837 vias.
+The final stage (``9_final.odb``, GDS and picture ``top_open_route.png``, flow of commit f6ef1c2) found every net of two or more pins with a wire, and read setup +9.9 ps and hold +36.3 ps at SS and hold +11.2 ps at FF on the extracted wires with the slices' views; 49,190 cells without taps and fill.
+
+Checks on that final database:
+
+* ``make flat-timing`` at SS passes: every driver with a wire annotated, setup +0.1 ps, hold +35.4 ps, the slices' clocks -6.5 to +22.2 ps from the strip's mean.
+  The worst paths are again from egress ports into slices 2 and 3 (``eg_src_ecid[67]`` into ``u_slice_3/u_egress.e1_src_ecid[7]``), ones that were not among the 38 misses measured above; their setup is 0.1 to 0.8 ps flat, less than the 8.9 ps that the margin was sized for, so their gap between flat timing and the views is larger than the 36.1 ps of the 38 measured paths; it was not measured.
+* ``make flat-timing`` at FF passes: setup +293.1 ps, hold +4.3 ps (inside the slices, from ``update_word[37]`` into the egress macro ``u_eg_ram2``, as on the earlier database), the slices' clocks -9.0 to +12.1 ps from the strip's mean; so ``make flat-timing`` passes at both corners.
+* ``make scan-flush-top`` passes: 117 chains, 433 shifts.
+* ``make targets`` (with the slice's sign-off report of ``signoff_slice_2``): utilization, SLVT share (slice 8.8%, top 9.4%), M6 reservation and gaps pass; the top's cells, 49,276 placed, are over the ceiling of 32,000 (``signoff/pending``); the IR share fails, since no whole sign-off run of the top stands on this database.
+
+The whole sign-off run of the top on this database (about 2.6 hours), the top's hand-off views and ``make targets-fails`` and ``make flat-timing-fails`` on it were not run in this working session, which ended its route at 22:03.

@@ -8,16 +8,16 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 ![routed slice](runs/slice_final.png)
 
 The picture is the slice with its fill, as `signoff run` passed it, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
-The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
+The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The top of the current RTL, laid out but not yet signed off, is `runs/top_open_route.png` (`runs/ahb_crossing_reset.rst`, flow of commit f6ef1c2). The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`). The top of the current RTL was laid out to a final database and GDS with the flow of commit bc1b33d, but five nets that its ECO stage added were unrouted and flat timing missed setup at SS by 19.7 ps on input-port paths into slices 2 and 3; the route fix stage that mends both (commit ebd7a77) has routed to no violation, the open-net route stage for 18 nets that it left without guides (commit f6ef1c2) is the last route before the final stage, and that layout's final database, flat timing and whole sign-off run are still to come; `signoff/pending` says so too. The slice's RTL is unchanged.
+**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`). The top of the current RTL is laid out to a final database and GDS with the flow of commit f6ef1c2 (`runs/ahb_crossing_reset.rst`): its route ended with no violation and every net has a wire, it reads setup +9.9 ps at SS and hold +11.2 ps at FF by the slices' views, and flat timing passes at SS with +0.1 ps of setup and at FF; its whole sign-off run is still to come, so the top of the current RTL is not signed off; `signoff/pending` says so too. The slice's RTL is unchanged.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 9a032bb, the last commit that changed it, which limits the crossing's `answer_held` assertion to the cycles that hold an answer; commit 4aeadc2 before it mends the AHB crossing at a core reset. Each message names the failing test that called for it (the slice's gate-level runs from an all-ones start, and the `core_reset` run's short-reset sweep). A later RTL change names the report, review or failing test that calls for it in its commit.
 
 ## Targets
 
 Each figure names the run record in `runs/` that made it, or the sign-off run, with the commit of the sources it was made from.
-The top's sign-off and flat timing figures are of the layout of the RTL before commit 4aeadc2, and the top's cell count and SLVT share of the current layout's final database (`ahb_crossing_reset`, flow of bc1b33d, not yet signed off); the bench, coverage and mutant figures are of the current RTL and bench.
+The top's sign-off and flat timing figures are of the layout of the RTL before commit 4aeadc2, and the top's cell count and SLVT share of the current layout's final database (`ahb_crossing_reset`, flow of f6ef1c2, not yet signed off); the bench, coverage and mutant figures are of the current RTL and bench.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -28,9 +28,9 @@ The top's sign-off and flat timing figures are of the layout of the RTL before c
 | egress latency | at most 7 cycles | 6 | bench `workload`, b3ba3c1 |
 | throughput per pipe | 15 of 16 cycles (937.5 a kilocycle) | 937.5 lookups and 937.5 bindings a kilocycle, worst pipe | bench `workload`, b3ba3c1 |
 | slice utilization | 52% | 51.5% on the 112.32 by 224.64 um outline, routed (12,797 of 24,869 um2) | `slice_signoff_3`, d9a6e8f |
-| SLVT share | at most 32% of cells | slice 8.8% routed; top 9.3% routed (own check) | `clean_build_2`, aed7c39; `ahb_crossing_reset`, bc1b33d |
+| SLVT share | at most 32% of cells | slice 8.8% routed; top 9.4% routed (own check) | `clean_build_2`, aed7c39; `ahb_crossing_reset`, f6ef1c2 |
 | static IR drop | 0.5% slice, 1.5% top | slice 0.29% VDD and 0.30% VSS; top 0.62% VDD and 0.64% VSS (sign-off) | `slice_signoff_3`, d9a6e8f; `top_port_hold`, 93ed01a |
-| cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 49,202 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `ahb_crossing_reset`, bc1b33d |
+| cells as placed | about 26,000 slice, 16,000 top | slice 29,760 routed; top 49,276 routed (own check), over its ceiling of 32,000 | `clean_build_2`, aed7c39; `ahb_crossing_reset`, f6ef1c2 |
 | scan chains | at most 400 flops | slice 12 chains of at most 359; top 20 core chains of 368 to 369 and 1 fabric chain of 96; the flush of the routed top passes all 117 chains, the slices' included | `slice_pending_depth`; `top_route_trial`; `top_signoff`, f1d21fa |
 | coverage | 90% lines and branches | top 98.0% and 97.3%; slice 98.8% and 97.9% | top: sign-off function run `function_top_chained`, 5325061 (`runs/ahb_crossing_reset.rst`); slice: whole sign-off run `signoff_slice_2`, 9a032bb (`runs/ahb_crossing_reset.rst`) |
 | mutants | 26 of 30, 14 of 20 | top 28 and 17; slice 29 and 19 | top: `function_top_chained`, 5325061; slice: `signoff_slice_2`, 9a032bb (`runs/ahb_crossing_reset.rst`) |
@@ -64,10 +64,10 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
-- the top of the current RTL (`runs/ahb_crossing_reset.rst`): laid out again from synthesis, its ECO stage's final database (flow of commit bc1b33d) read setup +10.8 ps at SS and hold +11.3 ps at FF by the slices' views, but five nets that the ECO stage added had no global-route guides and no wires, and flat timing missed setup at SS by 19.7 ps (TNS -318.1 ps) on 38 paths from the egress ports into slices 2 and 3. The miss comes from the derates, which act flat on each slice's own clock tree and input paths while the slices' views carry none (the 74 ps by which its launch reference had seemed late is the same effect). The route fix stage (commit ebd7a77) runs the timing ECO with a 40 ps setup margin on those ports (62 threshold swaps, 74 hold buffers) and routed to no violation, but its incremental global route left 18 of the 74 new nets without guides, which the final stage's check found; the open-net route stage (commit f6ef1c2) gave them guides and its route session was running when this README was written. The final database, flat timing, scan flush, target checks, hand-off views and whole sign-off run of this layout are still to come.
+- the top of the current RTL (`runs/ahb_crossing_reset.rst`): laid out again from synthesis, its ECO stage's final database (flow of commit bc1b33d) had five nets without wires, and flat timing missed setup at SS by 19.7 ps (TNS -318.1 ps) on 38 paths from the egress ports into slices 2 and 3. The miss comes from the derates, which act flat on each slice's own clock tree and input paths while the slices' views carry none (the 74 ps by which its launch reference had seemed late is the same effect). The route fix stage (commit ebd7a77) runs the timing ECO with a 40 ps setup margin on those ports (62 threshold swaps, 74 hold buffers) and routed to no violation, but its incremental global route left 18 of the 74 new nets without guides; the open-net route stage (commit f6ef1c2) gave them guides and routed to no violation. Its final database (flow of commit f6ef1c2) has a wire on every net, reads setup +9.9 ps at SS, hold +36.3 ps at SS and +11.2 ps at FF by the views (49,190 cells, 638,344 um of wire), and flat timing at SS passes with setup +0.1 ps, hold +35.4 ps and the slices' clocks within -6.5 to +22.2 ps of the strip's mean; the flat setup margin is 0.1 ps, on paths whose gap to the views is larger than the margin was sized for. Flat timing at FF passes too (setup +293.1 ps, hold +4.3 ps, clocks -9.0 to +12.1 ps), and the scan flush of that database passes (117 chains, 433 shifts). Its whole sign-off run and hand-off views are still to come.
 - the slices' timing views (`flow/epm_top/slice_timing_model.tcl` under `flow/epm_top/slice_views.sdc`) carry no derate, so the top's timing by the views, in its flow and in sign-off, reads the paths from the ports into the slices 32 to 36 ps better at SS in setup than flat timing does, and better in hold at FF too; flat timing (`make flat-timing`) is the check that sees them, and the ECO stages' port margins answer them
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
-- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the earlier layout's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000; on the current layout's final database utilization, SLVT share (9.3%), reservation and gaps pass, its cells (49,202) are over the ceiling, and the IR share fails because no sign-off report of either level stands in this build folder
+- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the earlier layout's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000; on the current layout's final database (flow of f6ef1c2) utilization, SLVT share (9.4%), reservation and gaps pass, its cells (49,276) are over the ceiling, and the IR share fails because no whole sign-off run of the top stands on it
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports); slice 23 and 110 for the same reasons. The expiring-report counter's upper half (top 29, slice 93) is now caught: the top's `tables` run and the slice bench's new `counter` run send more than 65,536 reports, check the count exactly and then that a core reset clears it, which took the top's `tables` run from about 44,000 to 434,000 cycles
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
