@@ -1,5 +1,4 @@
-# Detailed routing of a top database that has wires already (the second route stage and the
-# timing ECO), pass by pass. The router's own schedule treats such a database as incremental: its
+# Detailed routing of a top database that has wires already (the ECO stage), pass by pass. The router's own schedule treats such a database as incremental: its
 # first three passes route only the nets without wires (ripup mode INCR), and each took as long
 # on the top as a whole first pass of the route, about 45 minutes with 14 threads (run record
 # "Top route in two stages"). One INCR pass with the router's parameters for its pass 0 is run

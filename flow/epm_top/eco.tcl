@@ -6,8 +6,8 @@ source flow/epm_slice/figures.tcl
 # where setup or hold misses its margin, repair adds or resizes cells, only those cells move,
 # the nets whose pins changed or moved lose their wires and are routed again, incrementally.
 # With nothing to repair, the routed database passes through unchanged.
-# ECO_IN and ECO_OUT name other databases, for trials.
-set in build/epm_top/8_detail_route.odb
+# ECO_IN and ECO_OUT name the databases; the ECO stage names its balanced database.
+set in build/epm_top/8_eco_balanced.odb
 set out build/epm_top/8_eco.odb
 if {[info exists ::env(ECO_IN)]} {
   set in $::env(ECO_IN)
@@ -19,8 +19,8 @@ set dir [file dirname $out]
 set stem [file rootname $out]
 # ECO_REROUTE names a file of pins (instance/pin, one a line, # starts a comment) whose nets lose
 # their wires and are routed again, and makes the stage route even with nothing to repair: the
-# second stage of the top's detailed route is this stage on the first stage's database, with the
-# pins that stopped the router there (flow/epm_top/drt_no_access.txt).
+# ECO stage names the pins that stopped the router in a route on a routed database
+# (flow/epm_top/drt_no_access.txt).
 set reroute_pins {}
 if {[info exists ::env(ECO_REROUTE)]} {
   set channel [open $::env(ECO_REROUTE)]

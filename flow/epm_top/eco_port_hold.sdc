@@ -1,5 +1,6 @@
-# Hold margin on the paths from the top's input ports into the slices, read by the timing ECO of
-# the ECO stage (flow/epm_top/eco_port_hold.tcl, ECO_SDC) over constraints/epm_top.sdc.
+# Hold margin on the paths from the top's input ports into the slices, read with the setup margin
+# of flow/epm_top/eco_port_margin.sdc by the timing ECO of the ECO stage over
+# constraints/epm_top.sdc.
 #
 # The ports' budgets count from the mean clock arrival at the registers. With the slices timed by
 # their views, as in sign-off, that mean takes in the strip's registers alone; flat timing

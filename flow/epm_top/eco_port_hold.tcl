@@ -1,8 +1,7 @@
 # The timing ECO (flow/epm_top/eco.tcl) with extra constraints for its repair, for the ECO stage
-# (8_eco; the port hold stage 8_hold of the earlier layout, flow/epm_top/earlier_layout.mk): the SDC
-# named in ECO_SDC (flow/epm_top/eco_port_hold.sdc) is read as soon as eco.tcl has read the sign-off
-# SDC (in flow/epm_top/route_open.tcl), as a margin for this session only. eco.tcl itself is left as
-# the earlier stages read it, so that none of them starts again.
+# (8_eco, through flow/epm_top/eco_open_nets.tcl): the SDC named in ECO_SDC
+# (flow/epm_top/eco_port_margin.sdc) is read as soon as eco.tcl has read the sign-off SDC (in
+# flow/epm_top/route_open.tcl), as a margin for this session only.
 proc eco_extra_constraints {command code result op} {
   if {[lindex $command end] eq "flow/epm_top/route_open.tcl"} {
     read_constraints $::env(ECO_SDC)

@@ -1,6 +1,6 @@
 # Setup and hold margins on the paths from the top's input ports into the slices, read by the
-# timing ECO of the route fix stage (flow/epm_top/eco_open_nets.tcl, ECO_SDC) over
-# constraints/epm_top.sdc; the ECO stage reads the hold margin alone (eco_port_hold.sdc).
+# timing ECO of the ECO stage (flow/epm_top/eco_port_hold.tcl, ECO_SDC) over
+# constraints/epm_top.sdc.
 #
 # The ECO times the slices by their views; flat timing (scripts/flat_timing.tcl) times each
 # slice copy's own netlist and parasitics. On the final database of flow bc1b33d (run record
@@ -9,11 +9,14 @@
 # +15.1 ps by the views), while the same paths kept 35 to 42 ps of flat hold at FF. The ports'
 # budgets count from the clock arrival at one register (at_mean_arrival), which flat timing
 # launches at its late arrival under the 5% derate, about 74 ps after the mean at SS, and the
-# slices' views fold their own clock tree and input paths into one arc. An extra 40 ps on the
-# maximum input delay of the data ports into the slices, with the ECO's own 5 ps setup margin,
-# asks the views' timing for 45 ps on those paths, which would leave at least 8.9 ps flat.
+# slices' views fold their own clock tree and input paths into one arc, with no derate. On the
+# final database of flow f6ef1c2, whose ECO asked the views for 45 ps on those paths (40 ps here
+# and the ECO's own 5), flat setup at SS was +0.1 ps (eg_src_ecid[67] into slice 3), so that
+# path's gap is at least 44.9 ps. An extra 55 ps on the maximum input delay of the data ports
+# into the slices, with the ECO's own 5 ps setup margin, asks the views' timing for 60 ps on
+# those paths, which leaves about 15 ps flat at that gap.
 source flow/epm_top/eco_port_hold.sdc
-set eco_port_setup_ps 40
+set eco_port_setup_ps 55
 # the functional budget of the ingress and egress pipes in constraints/epm_top.sdc; the ECO
 # runs in the flow's own mode, whose budgets are the functional ones
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ni {flow func}} {

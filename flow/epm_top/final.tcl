@@ -2,7 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/timing.tcl
 source flow/epm_slice/figures.tcl
 
-read_db build/epm_top/8_open.odb
+read_db build/epm_top/8_eco.odb
 set block [ord::get_db_block]
 source flow/epm_top/check_routed.tcl
 check_routed $block
