@@ -260,3 +260,61 @@ Checks on that final database:
 * ``make targets`` (with the slice's sign-off report of ``signoff_slice_2``): utilization, SLVT share (slice 8.8%, top 9.4%), M6 reservation and gaps pass; the top's cells, 49,276 placed, are over the ceiling of 32,000 (``signoff/pending``); the IR share fails, since no whole sign-off run of the top stands on this database.
 
 The whole sign-off run of the top on this database (about 2.6 hours), the top's hand-off views and ``make targets-fails`` and ``make flat-timing-fails`` on it were not run in this working session, which ended its route at 22:03.
+
+Rebuild on a new machine, with one ECO stage
+---------------------------------------------
+
+The next working session began on a new machine whose build folder was empty, so that the final database of flow f6ef1c2 was not at hand.
+That flow takes five route sessions on the top (the first stage, then the second stage, the ECO stage, the route fix stage and the open-net route stage), about ten hours at the earlier machine's pace, while the steps of the last four are one clock balance, one timing ECO with the port margins, a guide check and a route.
+So the ECO stage now runs them on the first stage's database in one route session (commit 5b16a6e): the clock balance, the timing ECO through ``flow/epm_top/eco_open_nets.tcl`` with the port margins of ``flow/epm_top/eco_port_margin.sdc`` and the pins of ``flow/epm_top/drt_no_access.txt``, the guide check of ``flow/epm_top/route_open_nets.tcl``, which gives a global route to the nets without wire or guides and stops unless each then has guides, and one route session of the INCR pass and up to twelve repair passes through ``flow/epm_top/route_session.sh``, which starts the session again with the net's wires destroyed where the router stops at its start on a pin without an access point.
+The port setup margin rose from 40 to 55 ps, since on the final database of flow f6ef1c2 flat setup at SS was +0.1 ps on a path (``eg_src_ecid[67]`` into slice 3) that the ECO had held to at least 45 ps by the views.
+The stages that the new ECO stage replaces stay in ``flow/epm_top/earlier_layout.mk``; they run as part of ``flow/epm_top/top.mk`` at commit d795d79.
+Before the run, the guide check was tried on a database whose nets all had guides (the slice at global route: it left it as it was) and on one without (it went on to the global route); ``flow/epm_top/unwire_pins.tcl`` on two pins and on a missing instance (it stopped); and ``flow/epm_top/route_session.sh`` with a stub router that stops once on DRT-1231 (one restart, then a pass) and with one that fails otherwise (it stopped).
+
+This machine is about 2.2 times as fast as the last: the slice's first route pass took 10 minutes against 23.
+
+* Slice, ``make route`` (8 threads), 06:08 to 07:16: every figure repeated those of the earlier builds (29,738 cells at global route, no routing violation, 256,495 um of wire and 351,470 vias, setup +11.0 ps at SS and hold +4.5 ps at FF); synthesis to global route 11 minutes, detailed route 52 minutes.
+* Slice, ``signoff run signoff/epm_slice.toml -j 8 --record`` (``signoff_slice``), 07:16 to 07:32, beside the top's first stages: ``SIGNOFF PASS epm_slice``, 27 groups passed and frozen, antenna, rebuilt, levels, goals, faults and record did not apply; its figures in ``runs/signoff.csv`` were unchanged.
+* Top, synthesis to global route (6 threads), to 07:39: 34,440 cells at synthesis, 39,188 top cells at placement, and at global route no overflow, setup +15.3 ps at SS, hold +14.9 ps at FF and 48,170 cells, as in the earlier rebuild.
+* First route stage (14 threads), 07:42 to 09:05: passes of 26.0, 28.6, 16.1 and 12.1 minutes left 29,040, 3,936, 3,118 and 421 violations, as in the earlier rebuild, the router peaking at 29.0 GB.
+
+The ECO stage (commit 5b16a6e, 14 threads), 09:03 to 10:47:
+
+* clock balance on the first stage's extracted wires: the slices' registers -21.3 to +78.3 ps from the strip's mean at first; 29 delay buffers, the slices' registers then -1.2 to +23.1 ps from the strip's mean at SS and -6.3 to +17.8 ps at FF;
+* timing ECO with the port margins: setup +10.6 ps at SS and hold -17.8 ps at FF (TNS -2,418.7 ps) at first, so no setup repair; hold repair added 721 hold buffers and ended at +5.7 ps against its 8 ps margin (RSZ-0064, on a path from ``eg_src_ecid`` into slice 2, where the hold margin meets the setup margin); 1,438 nets to route, 717 of them with wires; the hook put 721 nets without wire or guides on the global router's list;
+* guide check: 1,474 nets without a wire, 224 of them without guides, so the global route ran ("Routed nets: 1474") and gave every one guides;
+* route session, peak 30.9 GB, no pin without an access point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations
+   * - INCR
+     - 23.1
+     - 1,219
+   * - repair, pass 3
+     - 26.6
+     - 378
+   * - repair, pass 4
+     - 8.8
+     - 179
+   * - repair, pass 5
+     - 6.2
+     - 45
+   * - repair, pass 6
+     - 5.8
+     - 30
+   * - repair, pass 7
+     - 5.4
+     - 30
+   * - repair, pass 8
+     - 21.3
+     - 0
+
+  The 30 violations that passes 6 and 7 left were spacing, short and cut-spacing markers on M2 to M4 in the strip, around the gated clock nets of ``u_event_queue`` and ``u_free_list``.
+
+It ended with no violation, 638,181 um of wire and 567,020 vias.
+The final stage (flow of commit 5b16a6e, 10:47 to 10:55; picture ``top_eco_stage.png``) found every net of two or more pins with a wire, and read setup +10.8 ps and hold +36.5 ps at SS and hold +11.2 ps at FF on the extracted wires with the slices' views; 48,859 cells without taps and fill.
+From an empty build folder the slice and the top were built to their final databases in 4 hours 47 minutes.

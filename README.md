@@ -8,16 +8,16 @@ The slice (`epm_slice`, seven SRAM macros) is hardened once and placed eight tim
 ![routed slice](runs/slice_final.png)
 
 The picture is the slice with its fill, as `signoff run` passed it, as rebuilt from an empty build folder (`runs/clean_build.rst`, with the figures of `runs/slice_signoff_3.rst`): egress macros in two mirrored pairs along the north edge, ingress macros against the west and east edges of the south half, the age macro in the band between, and the logic in the channels.
-The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The top of the current RTL, laid out but not yet signed off, is `runs/top_open_route.png` (`runs/ahb_crossing_reset.rst`, flow of commit f6ef1c2). The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
+The routed top is `runs/top_port_hold.png` (`runs/top_port_hold.rst`, the top after its port hold stage, on which `signoff run` passed), drawn as `runs/top_eco_final.png` before that stage (`runs/top_clock_eco.rst`, the top rebuilt on the slice that `signoff run` passed, after its clock balance and route ECO): the strip on the west, the eight slices to its east, M2 in the strip and the gaps, and the hops on M6 over the slices; `runs/top_stages_final.png` is the same top before that ECO (`runs/top_route_stages.rst`) and `runs/top_final.png` the earlier top of `runs/top_signoff.rst`. The top of the current RTL is `runs/top_eco_stage.png` (`runs/ahb_crossing_reset.rst`, flow of commit 5b16a6e); `runs/top_open_route.png` is the same RTL's earlier layout by flow f6ef1c2. The placed slice is `runs/slice_placed.png` and the placed top `runs/top_placed.png`.
 
-**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`). The top of the current RTL is laid out to a final database and GDS with the flow of commit f6ef1c2 (`runs/ahb_crossing_reset.rst`): its route ended with no violation and every net has a wire, it reads setup +9.9 ps at SS and hold +11.2 ps at FF by the slices' views, and flat timing passes at SS with +0.1 ps of setup and at FF; its whole sign-off run is still to come, so the top of the current RTL is not signed off; `signoff/pending` says so too. The slice's RTL is unchanged.
+**Not yet signed off.** The requirements count the design signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at every level and our own scripts pass. `signoff run signoff/epm_slice.toml` ends `SIGNOFF PASS epm_slice` on the slice (`runs/slice_signoff_3.rst`, commit d9a6e8f, and again on the slice rebuilt from an empty build folder, `runs/clean_build.rst`, `runs/clean_build_2.rst` and, on the current RTL and benches, `runs/ahb_crossing_reset.rst`, commit 9a032bb), and `signoff run signoff/epm_top.toml` ends `SIGNOFF PASS epm_top` on the top's final database, the port hold stage's (`runs/top_port_hold.rst`, flow of commit 93ed01a, figures in `runs/signoff.csv`). `make signoff` has not yet run through in one session, and of our own scripts the top's cell check fails: 47,536 placed cells against the ceiling of 32,000 (`signoff/pending`). That top, its sign-off run and its flat timing are of the RTL before commit 4aeadc2, which mends the AHB crossing at a core reset (`runs/ahb_crossing_reset.rst`). The top of the current RTL was laid out again from an empty build folder, with the flow of commit 5b16a6e, whose ECO stage takes in one route session what four route sessions took before (`runs/ahb_crossing_reset.rst`): its route ended with no violation and every net has a wire, and it reads setup +10.8 ps at SS and hold +11.2 ps at FF by the slices' views; its whole sign-off run, flat timing and scan flush are running as this is written, so the top of the current RTL is not yet signed off, and the last signed-off top, that of the flow of 93ed01a, is of the RTL before commit 4aeadc2 and still has the two faults of the AHB crossing at a core reset that that commit mends; `signoff/pending` says so too. The slice's RTL is unchanged.
 
 **RTL freeze:** the RTL (`rtl/`) is frozen at commit 9a032bb, the last commit that changed it, which limits the crossing's `answer_held` assertion to the cycles that hold an answer; commit 4aeadc2 before it mends the AHB crossing at a core reset. Each message names the failing test that called for it (the slice's gate-level runs from an all-ones start, and the `core_reset` run's short-reset sweep). A later RTL change names the report, review or failing test that calls for it in its commit.
 
 ## Targets
 
 Each figure names the run record in `runs/` that made it, or the sign-off run, with the commit of the sources it was made from.
-The top's sign-off and flat timing figures are of the layout of the RTL before commit 4aeadc2, and the top's cell count and SLVT share of the current layout's final database (`ahb_crossing_reset`, flow of f6ef1c2, not yet signed off); the bench, coverage and mutant figures are of the current RTL and bench.
+The top's sign-off and flat timing figures are of the layout of the RTL before commit 4aeadc2, and the top's cell count and SLVT share of the final database of the current RTL's layout by flow f6ef1c2 (`ahb_crossing_reset`, not signed off); the bench, coverage and mutant figures are of the current RTL and bench.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -64,10 +64,10 @@ Closed:
 - our own checks: the four-state reset simulation and the scan flush of the placed slice and the placed top, each seen to fail on a bad input
 
 Open (`signoff/pending` lists the top's cell count and the top's layout; each open item is below):
-- the top of the current RTL (`runs/ahb_crossing_reset.rst`): laid out again from synthesis, its ECO stage's final database (flow of commit bc1b33d) had five nets without wires, and flat timing missed setup at SS by 19.7 ps (TNS -318.1 ps) on 38 paths from the egress ports into slices 2 and 3. The miss comes from the derates, which act flat on each slice's own clock tree and input paths while the slices' views carry none (the 74 ps by which its launch reference had seemed late is the same effect). The route fix stage (commit ebd7a77) runs the timing ECO with a 40 ps setup margin on those ports (62 threshold swaps, 74 hold buffers) and routed to no violation, but its incremental global route left 18 of the 74 new nets without guides; the open-net route stage (commit f6ef1c2) gave them guides and routed to no violation. Its final database (flow of commit f6ef1c2) has a wire on every net, reads setup +9.9 ps at SS, hold +36.3 ps at SS and +11.2 ps at FF by the views (49,190 cells, 638,344 um of wire), and flat timing at SS passes with setup +0.1 ps, hold +35.4 ps and the slices' clocks within -6.5 to +22.2 ps of the strip's mean; the flat setup margin is 0.1 ps, on paths whose gap to the views is larger than the margin was sized for. Flat timing at FF passes too (setup +293.1 ps, hold +4.3 ps, clocks -9.0 to +12.1 ps), and the scan flush of that database passes (117 chains, 433 shifts). Its whole sign-off run and hand-off views are still to come.
+- the top of the current RTL (`runs/ahb_crossing_reset.rst`): its layout by flow f6ef1c2 reached a final database that passed flat timing (setup +0.1 ps at SS) after five route sessions, but was lost with its machine's build folder before its sign-off run. Laid out again from an empty build folder with the flow of commit 5b16a6e, in which one ECO stage on the first route stage's database takes the clock balance, the timing ECO with the port margins (setup 55 ps, hold 16 ps), a guide check (224 of the ECO's 1,474 nets to route had no guides, and its global route gave them guides) and one route session, the top routed to no violation (638,181 um of wire) in two route sessions; its final database has a wire on every net and reads setup +10.8 ps at SS, hold +36.5 ps at SS and +11.2 ps at FF by the views (48,859 cells). Its whole sign-off run, flat timing, scan flush, hand-off views and our own target checks on it are not yet recorded here.
 - the slices' timing views (`flow/epm_top/slice_timing_model.tcl` under `flow/epm_top/slice_views.sdc`) carry no derate, so the top's timing by the views, in its flow and in sign-off, reads the paths from the ports into the slices 32 to 36 ps better at SS in setup than flat timing does, and better in hold at FF too; flat timing (`make flat-timing`) is the check that sees them, and the ECO stages' port margins answer them
 - the top's strip: its cells fill 54.2% of its rows (`runs/clean_build_2.rst`), sized for 40% of the logic as synthesized, and its route is what takes the top's route sessions long: each pass of the router on this top takes 4 to 60 minutes, and a route session that starts on a database with wires pays one whole-die pass (about 50 minutes) that counted some hundreds of violations where the last session had closed with 2 (`runs/top_clock_eco.rst`)
-- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the earlier layout's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000; on the current layout's final database (flow of f6ef1c2) utilization, SLVT share (9.4%), reservation and gaps pass, its cells (49,276) are over the ceiling, and the IR share fails because no whole sign-off run of the top stands on it
+- our own target checks (`make targets`, each seen to fail on a bad input by `make targets-fails`): slice utilization, SLVT share, cells, M6 reservation, gaps and IR share pass on the slice; on the earlier layout's final database the SLVT share (9.1%), gaps, reservation and IR share pass (IR from the whole run of `runs/top_port_hold.rst`: 0.62% on VDD, 0.64% on VSS; slice and top together 0.92% and 0.93%), and its cells (47,536) are over the ceiling of 32,000; on the final database of the current RTL's layout by flow f6ef1c2 utilization, SLVT share (9.4%), reservation and gaps pass, its cells (49,276) are over the ceiling, and the IR share fails because no whole sign-off run of the top stands on it
 - the top's size: about 3.0 times its planned 16,000 cells after routing, mostly storage in flip-flops
 - surviving mutants: top 3, 93 and 106 (answer-queue entries that the top never fills), 15 and 101 (no change at the ports); slice 23 and 110 for the same reasons. The expiring-report counter's upper half (top 29, slice 93) is now caught: the top's `tables` run and the slice bench's new `counter` run send more than 65,536 reports, check the count exactly and then that a core reset clears it, which took the top's `tables` run from about 44,000 to 434,000 cycles
 - the layout flow's test-input exceptions rest on the tester's protocol, which no testbench checks (specification, section "Reset and test")
@@ -93,7 +93,7 @@ The design needs the tools of this machine's image: Yosys with `read_slang`, Ope
 | `make signoff` | every level from RTL to GDS, the whole sign-off of both levels, the scan flush of the final databases, flat timing and our own target checks (hours, outside CI) |
 
 Each flow stage writes its own database and reruns only when the content of its inputs changes.
-The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first four passes from the global route; the second (`8_detail_route.odb`) is the timing ECO on that database (`flow/epm_top/eco.tcl`: extraction, hold and setup repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again), then a route session of its own that runs the router's schedule pass by pass (`flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), its INCR pass only. The ECO stage (`8_eco.odb`) then balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database, and routes in one session the INCR pass and its repair passes, since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them. Each pass on the top takes 45 to 55 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the second stage's database, as a trial. The ECO stage's timing ECO takes a hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_hold.sdc`, read by `flow/epm_top/eco_port_hold.tcl`), which flat timing needs where the views' timing does not, and its route session runs up to six repair passes. The route fix stage (`8_fix.odb`) runs the timing ECO again with every net that has neither a wire nor global-route guides put on the global router's list (`flow/epm_top/eco_open_nets.tcl`), since the router skips such a net without counting a violation, and with a setup margin of 40 ps beside the hold margin on the paths from the input ports into the slices (`flow/epm_top/eco_port_margin.sdc`), since flat timing finds those paths 32 to 36 ps worse at SS than the slices' views, which carry no derate; it routes in one session. The open-net route stage (`8_open.odb`, `flow/epm_top/route_open_nets.tcl`) then runs a global route of the nets still without a wire, with no timing repair, stops unless each of them has guides, and routes in one session; the final stage takes its database and stops on any net of two or more pins without a wire (`flow/epm_top/check_routed.tcl`). The layout of the RTL before the AHB crossing's mend took two other stages after the ECO stage, a last route ECO (also `8_fix.odb`, for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and a port hold stage (`8_hold.odb`) with that margin; the current layout does not need them, and they stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads and which runs as part of `flow/epm_top/top.mk` at commit 93ed01a.
+The top's detailed route runs in two stages with a database each: the first (`build/epm_top/8_detail_route_first.odb`) runs the router's first passes from the global route; the ECO stage (`8_eco.odb`) then, on that database, balances the clock on the extracted wires (`flow/epm_top/eco_balance.tcl`, with the slices' mean register insertion from `flow/epm_top/slice_insertion.tcl`), runs the timing ECO on the balanced database (`flow/epm_top/eco.tcl` through `flow/epm_top/eco_open_nets.tcl` and `flow/epm_top/eco_port_hold.tcl`: extraction, setup and hold repair, and the nets of the pins in `flow/epm_top/drt_no_access.txt` routed again) with setup and hold margins on the paths from the input ports into the slices (`flow/epm_top/eco_port_margin.sdc`), which flat timing needs where the slices' views, which carry no derate, do not, gives a global route to any net left with neither wire nor guides and stops unless each then has guides (`flow/epm_top/route_open_nets.tcl`), since the router skips such a net without counting a violation, and routes in one session the INCR pass and up to twelve repair passes (`flow/epm_top/route_session.sh`, `flow/epm_top/route_steps.tcl`, `flow/epm_top/drt_steps.tcl`), since a route session that starts on a database with wires sees no violation until a pass over the whole die has counted them; where the router stops at its start on a pin without an access point, that pin's net loses its wires (`flow/epm_top/unwire_pins.tcl`) and the session starts again. The final stage takes its database and stops on any net of two or more pins without a wire (`flow/epm_top/check_routed.tcl`). Each pass on the top takes 45 to 60 minutes with 14 threads. `make top-route SLICE_DB=build/epm_slice/9_final.odb` takes the top up from whichever stage stands; `make top-eco` runs the timing ECO alone on the first stage's database, as a trial. Earlier layouts took more route sessions for the same steps, and their stages stay in `flow/epm_top/earlier_layout.mk`, which no build or CI reads: the second route stage, the ECO stage, the route fix stage and the open-net route stage of the current RTL's layout by flow f6ef1c2, which run as part of `flow/epm_top/top.mk` at commit d795d79, and the last route ECO (for the nets of the pins in `flow/epm_top/eco_fix_pins.txt`, which name pins of that build only) and the port hold stage of the layout of the RTL before the AHB crossing's mend, which run as part of `flow/epm_top/top.mk` at commit 93ed01a.
 `build/` should be a link to a folder outside the checkout.
 
 ## Documents
