@@ -318,3 +318,19 @@ The ECO stage (commit 5b16a6e, 14 threads), 09:03 to 10:47:
 It ended with no violation, 638,181 um of wire and 567,020 vias.
 The final stage (flow of commit 5b16a6e, 10:47 to 10:55; picture ``top_eco_stage.png``) found every net of two or more pins with a wire, and read setup +10.8 ps and hold +36.5 ps at SS and hold +11.2 ps at FF on the extracted wires with the slices' views; 48,859 cells without taps and fill.
 From an empty build folder the slice and the top were built to their final databases in 4 hours 47 minutes.
+
+Sign-off and checks of the current top
+--------------------------------------
+
+On the final database of the flow of commit 5b16a6e (sources of that commit; the run record and README edits of commit 2bdc325 touched no file that the runs read but ``signoff/pending``, whose row text changed during the run):
+
+* ``signoff run signoff/epm_top.toml -j 10 --record`` (``signoff_top``), 10:55 to 12:21, beside the checks below: ``SIGNOFF PASS epm_top``, 29 groups passed and frozen, antenna, rebuilt, faults and record did not apply.
+  Slack in every mode: setup +10.8 ps at SS (``access_addr[3]`` to ``rdata_held[2]``, in func and capture), hold +11.2 ps at FF and +36.5 ps at SS; IR 0.71% on VDD and 0.75% on VSS; drc no marker in the 520 of 2,600 windows that the deck ran (258 rules); lvs by trace 0 shorts and 0 of 50,965 nets open; coverage 98.0% of lines and 97.3% of branches; mutants 28 of 30 and 17 of 20, the survivors 3, 15, 93, 101 and 106 as before; gatesim 24 of 24.
+  Its figures replaced the top's rows of ``runs/signoff.csv``, which were of the layout of the RTL before commit 4aeadc2.
+* ``make flat-timing`` passes at both corners: at SS setup +10.8 ps, hold +35.4 ps, the slices' clocks -6.4 to +22.1 ps from the strip's mean; at FF setup +294.0 ps, hold +4.3 ps, clocks -9.3 to +12.2 ps; every driver with a wire annotated. ``make flat-timing-fails`` passes (each bad input fails).
+  The flat setup at SS equals the views' +10.8 ps, so the port paths no longer set it.
+* ``make scan-flush-top`` passes: 117 chains, 433 shifts; ``make scan-flush-top-fails`` passes.
+* ``make handoff-top``: GDS, abstract, pin order, netlist, SPEF, Liberty at SS, TT and FF (a session each) and one SDC a mode, in ``build/handoff/epm_top``.
+* ``make targets`` (with this session's ``signoff_slice`` and ``signoff_top``): utilization, SLVT share (slice 8.8%, top 9.3%), M6 reservation, gaps and the IR share pass (top 0.715% and 0.745%, slice and top together 1.007% and 1.041%, limit 2.0%); the top's cells, 48,945 placed, are over the ceiling of 32,000 (``signoff/pending``). ``make targets-fails`` passes.
+
+So ``make signoff``'s parts ran one after another from an empty build folder in one working session, 06:08 to 12:24, 6 hours 16 minutes on this machine; the command itself was not run as one.

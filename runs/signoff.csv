@@ -19,16 +19,16 @@ epm_top,bench_eg_bindings_per_kcycle,937.5
 epm_top,bench_eg_latency_cycles,6
 epm_top,bench_ig_latency_cycles,7
 epm_top,bench_ig_lookups_per_kcycle,937.5
-epm_top,cell_area_um2,7121.22
-epm_top,core_area_um2,252052
-epm_top,die_area_um2,253704
-epm_top,excepted_endpoints,784
+epm_top,cell_area_um2,7240.11
+epm_top,core_area_um2,252144
+epm_top,die_area_um2,253797
+epm_top,excepted_endpoints,548
 epm_top,exceptions,13
-epm_top,hold_slack_ns,0.010971
+epm_top,hold_slack_ns,0.011151
 epm_top,max_delays_ns,1
 epm_top,period_ns,1
-epm_top,power_mw,521.012
-epm_top,setup_slack_ns,0.027206
-epm_top,synth_cells,34014
-epm_top,timed_endpoints,51568
-epm_top,wire_length_um,639445
+epm_top,power_mw,521.168
+epm_top,setup_slack_ns,0.010773
+epm_top,synth_cells,34432
+epm_top,timed_endpoints,51560
+epm_top,wire_length_um,638182
