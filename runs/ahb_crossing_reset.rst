@@ -334,3 +334,5 @@ On the final database of the flow of commit 5b16a6e (sources of that commit; the
 * ``make targets`` (with this session's ``signoff_slice`` and ``signoff_top``): utilization, SLVT share (slice 8.8%, top 9.3%), M6 reservation, gaps and the IR share pass (top 0.715% and 0.745%, slice and top together 1.007% and 1.041%, limit 2.0%); the top's cells, 48,945 placed, are over the ceiling of 32,000 (``signoff/pending``). ``make targets-fails`` passes.
 
 So ``make signoff``'s parts ran one after another from an empty build folder in one working session, 06:08 to 12:24, 6 hours 16 minutes on this machine; the command itself was not run as one.
+
+``.ci/run`` on a clean clone of commit 0dbbdef (empty ``HOME``, beside no other run) passed in 17 minutes 40 seconds.
